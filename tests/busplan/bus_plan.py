@@ -468,38 +468,44 @@ class Timing:
     def __init__(self, design, settings):
         self.design = design
         self.note = ""
-        evaluate = design.evalTclString
-        evaluate(f"set_thread_count {THREADS}")
-        evaluate("suppress_message STA 1212")
-        evaluate("define_corners slow")
+        self.run(f"set_thread_count {THREADS}")
+        self.run("suppress_message STA 1212")
+        self.run("define_corners slow")
         for lib in settings["SLOW_LIB_FILES"].split():
-            evaluate(f"read_liberty -corner slow {{{lib}}}")
-        evaluate(PINS_PROC)
+            self.run(f"read_liberty -corner slow {{{lib}}}")
+        self.run(PINS_PROC)
+
+    def run(self, command):
+        """One Tcl command, which must succeed."""
+        answer = self.design.evalTclString(
+            f"if {{[catch {{{command}}} message]}} {{set answer \"error: $message\"}} else {{set answer ok}}")
+        if answer != "ok":
+            raise Unusable(f"{command.strip().splitlines()[0]}: {answer}")
 
     def load(self, args, stage, settings):
-        evaluate = self.design.evalTclString
-
         # The SDC sets propagated clocks and takes the mean arrival at the
         # pins only once it is told that the tree exists.
         os.environ["SIGNOFF_MODE"] = "func"
         if stage["tree"]:
-            evaluate("set ::clock_tree_built 1")
-        evaluate(f"read_sdc {{{args.sdc}}}")
+            self.run("set ::clock_tree_built 1")
+        self.run(f"read_sdc {{{args.sdc}}}")
 
         if args.spef:
-            evaluate(f"read_spef {{{args.spef}}}")
+            self.run(f"read_spef {{{args.spef}}}")
             self.note = f"parasitics from {relative(args.spef)}"
         elif stage["routed"]:
             spef = args.work / (Path(args.db).stem + ".spef")
-            evaluate(f"source {{{settings['SET_RC_TCL']}}}")
-            evaluate("define_process_corner -ext_model_index 0 X")
-            evaluate(f"extract_parasitics -ext_model_file {{{settings['RCX_RULES']}}}")
-            evaluate(f"write_spef {{{spef}}}")
-            evaluate(f"read_spef {{{spef}}}")
+            self.run(f"source {{{settings['SET_RC_TCL']}}}")
+            self.run("define_process_corner -ext_model_index 0 X")
+            self.run(f"extract_parasitics -ext_model_file {{{settings['RCX_RULES']}}}")
+            self.run(f"write_spef {{{spef}}}")
+            if not spef.is_file():
+                raise Unusable(f"extraction wrote no {spef}")
+            self.run(f"read_spef {{{spef}}}")
             self.note = "parasitics extracted from the routes with OpenRCX"
         else:
-            evaluate(f"source {{{settings['SET_RC_TCL']}}}")
-            evaluate("estimate_parasitics -placement")
+            self.run(f"source {{{settings['SET_RC_TCL']}}}")
+            self.run("estimate_parasitics -placement")
             self.note = "parasitics estimated from placement"
 
     def worst_slack(self, options):
@@ -951,7 +957,7 @@ def run(args):
     tech = Tech()
     design = Design(tech)
     timing = Timing(design, settings)
-    design.evalTclString(f"read_db {{{args.db}}}")
+    timing.run(f"read_db {{{args.db}}}")
     block = design.getBlock()
     if block is None:
         raise Unusable(f"{args.db}: no block")
