@@ -67,6 +67,14 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -max 590 $drain_in
     set_output_delay {*}$core -max 590 $drain_out
 }
+# The flow leaves scan_en free (see mode above) and so times it at the
+# functional period, where it matters only for shift: there the budget is
+# 3000 of 10000 ps. The flow gives it the whole cycle from the clock edge
+# instead of the stream budget, which keeps its paths timed and repaired
+# without asking the far banks for a functional-rate scan enable.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
 set_input_delay {*}$core -min 0 [concat $stream_in $drain_in $scan_core_in]
 set_output_delay {*}$core -min 0 [concat $stream_out $drain_out $scan_core_out]
 

@@ -59,3 +59,11 @@ reaches global and detailed routing.
      - not run
      - not run
      - 3,052 (cells)
+   * - `top-place-02 <top-place-02.rst>`_, flow budget for ``scan_en``
+     - global placement
+     - +117.7
+     - 0
+     - +5.1
+     - not run
+     - not run
+     - 3,056 (cells)

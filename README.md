@@ -20,7 +20,7 @@ free for the MLP engine's weight memory.
 The design is **not signed off**. It has reached global placement at both
 levels. Clock trees, routing, GDS and a whole `signoff run` are the next
 work. The bank figures below come from commit 33e2cb4, the top's from
-a2551eb, and the testbench and mutant figures from `signoff run --only
+the commit that added runs/top-place-02.rst, and the testbench and mutant figures from `signoff run --only
 design,bench,mutants` on c6a9174. Each row names its run
 record in `runs/`.
 
@@ -31,7 +31,7 @@ record in `runs/`.
 | input port to every bank's input register | at most 7 cycles, equal | 7 for all eight banks | `tests/latency` |
 | SRAM read to drain port | at most 6 cycles | 6 for all eight banks | `tests/latency` |
 | bank setup slack at global placement, slow corner | no worse than -59 ps | +10.9 ps | runs/bank-place-01.rst |
-| top setup slack at global placement, slow corner | no worse than -59 ps | +123.8 ps on functional paths; -266.5 ps on `scan_en` with the flow's free scan enable (open) | runs/top-place-01.rst |
+| top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
 | bank starting utilization | 53% | 53.0% at floorplan, 54.0% placed | runs/bank-place-01.rst |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
 | channels between banks | at most 12 um | 8.64 um | runs/top-place-01.rst |
@@ -51,9 +51,7 @@ through global placement at 2,048, 4,096 and 8,192 entries, and the top flow
 through global placement.
 
 Open, each with its reason in `signoff/pending` once a whole sign-off run
-exists: the flow's timing of `scan_en` at the top (it is left free for hold
-repair and so timed at the functional period, where it misses the far banks
-by up to 266 ps), scan stitching at the top, clock trees, routing, GDS, bank views from
+exists: scan stitching at the top, clock trees, routing, GDS, bank views from
 a routed bank, extracted timing at both corners, IR drop, DRC and LVS, flat
 timing across the levels, port budgets in all eight contexts, the bus plan,
 and the scan shift and four-state simulations.
