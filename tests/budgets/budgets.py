@@ -1,0 +1,370 @@
+#!/usr/bin/env python3
+"""Compare each bank instance's boundary timing in the flat design with the
+port budgets of constraints/gsu_bank.sdc."""
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+BANKS = ["u_bank_h0", "u_bank_h1", "u_bank_h2", "u_bank_h3",
+         "u_bank_v0", "u_bank_v1", "u_bank_v2", "u_bank_v3"]
+
+# Feedthrough slots each instance uses, from rtl/gsu_top.v. A slot missing
+# here must be tied (inputs) or open (outputs).
+SLOTS_USED = {
+    "u_bank_h0": {"ft_sc_in": {1, 2, 3}, "ft_sc_out": {1, 2, 3}, "ft_dr_in": {1, 2, 3}, "ft_dr_out": {1, 2, 3}},
+    "u_bank_h1": {"ft_sc_in": {1, 2}, "ft_sc_out": {1, 2}, "ft_dr_in": {1, 2}, "ft_dr_out": {1, 2}},
+    "u_bank_h2": {"ft_sc_in": {1}, "ft_sc_out": {1}, "ft_dr_in": {1}, "ft_dr_out": {1}},
+}
+ALWAYS_USED = {"sc_in", "dr_out", "rst_n"}
+DRAIN_SLOT = 33
+
+
+class Unusable(Exception):
+    pass
+
+
+def parse_sdc(path):
+    """Port budgets, clock period and uncertainties from write_sdc output."""
+    text = Path(path).read_text().replace("\\\n", " ")
+    budgets = defaultdict(dict)
+    clock = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split()
+        if words[0] in ("set_input_delay", "set_output_delay"):
+            match = re.fullmatch(r"set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{clk\}\]"
+                                 r"(?: -reference_pin \[get_pins \{[^}]*\}\])?"
+                                 r"(?: -(rise|fall))? -(min|max) -add_delay \[get_ports \{([^}]*)\}\]", line)
+            if not match:
+                raise Unusable(f"{path}:{number}: unparsed line: {line}")
+            kind, value, edge, side, ports = match.groups()
+            for port in ports.split():
+                key = (kind, side)
+                old = budgets[port].get(key)
+                # With separate edges the tighter one counts.
+                new = float(value)
+                if old is not None and edge:
+                    new = min(old, new) if side == "max" else max(old, new)
+                budgets[port][key] = new
+        elif words[0] == "create_clock":
+            match = re.search(r"-name clk -period ([\d.]+)", line)
+            if not match:
+                raise Unusable(f"{path}:{number}: unparsed clock: {line}")
+            clock["period"] = float(match.group(1))
+        elif words[0] == "set_clock_uncertainty":
+            match = re.fullmatch(r"set_clock_uncertainty -(setup|hold) ([\d.]+) (?:\[get_clocks \{)?clk\}?\]?", line)
+            if not match:
+                raise Unusable(f"{path}:{number}: unparsed uncertainty: {line}")
+            clock[match.group(1)] = float(match.group(2))
+    for key in ("period", "setup", "hold"):
+        if key not in clock:
+            raise Unusable(f"{path}: no clock {key} for clk")
+    if not budgets:
+        raise Unusable(f"{path}: no port budgets")
+    return budgets, clock
+
+
+def number(text):
+    return None if text == "-" else float(text)
+
+
+def read_pins(path):
+    """Per bank pin: direction, driver facts and one row per load behind it."""
+    pins = {}
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t")
+    expected = ["bank", "pin", "direction", "driver", "driver_cell", "driver_value",
+                "driver_arrival_max", "driver_arrival_min", "load", "share",
+                "load_arrival_max", "load_arrival_min", "load_required_max", "load_required_min"]
+    if header != expected:
+        raise Unusable(f"{path}: unexpected columns {header}")
+    for number_, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(expected):
+            raise Unusable(f"{path}:{number_}: unparsed line: {line}")
+        row = dict(zip(expected, fields))
+        key = (row["bank"], row["pin"])
+        pin = pins.setdefault(key, {"direction": row["direction"], "driver": row["driver"],
+                                    "cell": row["driver_cell"], "value": row["driver_value"],
+                                    "arrival_max": number(row["driver_arrival_max"]),
+                                    "arrival_min": number(row["driver_arrival_min"]), "loads": []})
+        if row["load"] != "-":
+            pin["loads"].append({"name": row["load"], "share": float(row["share"]),
+                                 "arrival_max": number(row["load_arrival_max"]),
+                                 "arrival_min": number(row["load_arrival_min"]),
+                                 "required_max": number(row["load_required_max"]),
+                                 "required_min": number(row["load_required_min"])})
+    if not pins:
+        raise Unusable(f"{path}: no bank pins")
+    return pins
+
+
+def split_bus(pin):
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    return (match.group(1), int(match.group(2))) if match else (pin, None)
+
+
+def group_of(pin, widths):
+    bus, bit = split_bus(pin)
+    if bus.startswith("ft_"):
+        slot_width = widths[bus] // 3
+        return f"{bus}.{bit // slot_width + 1}"
+    return bus
+
+
+def use_of(pin):
+    if pin["direction"] == "input":
+        if pin["driver"] == "-":
+            return "open"
+        if re.match(r"TIE(HI|LO)", pin["cell"]):
+            return "tied"
+        if pin["value"] in ("0", "1"):
+            return "constant"
+        return "used"
+    return "used" if pin["loads"] else "open"
+
+
+def pin_arrival(pin, side):
+    """Arrival at the bank pin: the driver's plus its share of the wire."""
+    driver = pin[f"arrival_{side}"]
+    if driver is None:
+        return None
+    times = []
+    for load in pin["loads"]:
+        if load[f"arrival_{side}"] is not None:
+            times.append(driver + load["share"] * (load[f"arrival_{side}"] - driver))
+    if not times:
+        return driver
+    return max(times) if side == "max" else min(times)
+
+
+def pin_required(pin, side):
+    """Required time at the bank pin: the tightest load's less the wire after the pin."""
+    driver = pin[f"arrival_{side}"]
+    times = []
+    for load in pin["loads"]:
+        required, arrival = load[f"required_{side}"], load[f"arrival_{side}"]
+        if required is None:
+            continue
+        wire = 0.0 if arrival is None or driver is None else arrival - driver
+        times.append(required - (1.0 - load["share"]) * wire)
+    if not times:
+        return None
+    return min(times) if side == "max" else max(times)
+
+
+def check_pin(pin, budget, clock, latency):
+    """Actual figure and margin of the setup (max) and hold (min) checks.
+    A margin below zero misses."""
+    results = {}
+    if pin["direction"] == "input":
+        for side, check in (("max", "setup"), ("min", "hold")):
+            limit = budget.get(("input", side))
+            arrival = pin_arrival(pin, side)
+            if limit is None:
+                results[check] = {"status": "no budget"}
+            elif arrival is None:
+                results[check] = {"status": "untimed", "budget": limit}
+            else:
+                actual = arrival - latency
+                margin = limit - actual if side == "max" else actual - limit
+                results[check] = {"budget": limit, "actual": actual, "margin": margin}
+    else:
+        for side, check in (("max", "setup"), ("min", "hold")):
+            limit = budget.get(("output", side))
+            required = pin_required(pin, side)
+            if limit is None:
+                results[check] = {"status": "no budget"}
+            elif required is None:
+                results[check] = {"status": "untimed", "budget": limit}
+            else:
+                if side == "max":
+                    actual = clock["period"] - clock["setup"] + latency - required
+                    margin = limit - actual
+                else:
+                    actual = latency + clock["hold"] - required
+                    margin = actual - limit
+                results[check] = {"budget": limit, "actual": actual, "margin": margin}
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sdc", action="append", required=True, help="MODE=write_sdc output of the bank")
+    parser.add_argument("--flat", required=True, help="folder of the flat sessions")
+    parser.add_argument("--corners", required=True)
+    parser.add_argument("--modes", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    out = Path(args.out)
+    flat = Path(args.flat)
+
+    sdc = {}
+    for item in args.sdc:
+        mode, _, path = item.partition("=")
+        sdc[mode] = parse_sdc(path)
+
+    scenarios = [(mode, corner) for corner in args.corners.split() for mode in args.modes.split()]
+    data = {}
+    latencies = {}
+    for mode, corner in scenarios:
+        name = f"{mode}_{corner}"
+        figures_file = flat / f"{name}.json"
+        pins_file = flat / f"{name}.pins.tsv"
+        for path in (figures_file, pins_file):
+            if not path.exists():
+                raise Unusable(f"{path} missing")
+        figures = json.loads(figures_file.read_text())
+        latencies[name] = figures["bank_mean_latency_ps"]
+        data[name] = read_pins(pins_file)
+        if mode not in sdc:
+            raise Unusable(f"no bank SDC for mode {mode}")
+
+    # bus widths and the use of every bit, from the first scenario
+    first = data[f"{scenarios[0][0]}_{scenarios[0][1]}"]
+    widths = defaultdict(int)
+    for (bank, pin) in first:
+        if bank == BANKS[0]:
+            bus, bit = split_bus(pin)
+            widths[bus] = max(widths[bus], (bit or 0) + 1)
+    if widths.get("ft_dr_in") != 3 * DRAIN_SLOT or widths.get("ft_sc_in", 0) % 3:
+        raise Unusable(f"unexpected feedthrough widths {dict(widths)}")
+
+    groups = defaultdict(list)
+    for (bank, pin) in first:
+        groups[(bank, group_of(pin, widths))].append(pin)
+    missing = [bank for bank in BANKS if not any(key[0] == bank for key in groups)]
+    if missing:
+        raise Unusable(f"no pins of {' '.join(missing)}")
+
+    items = []
+    mismatches = []
+    for (bank, group), pins in sorted(groups.items()):
+        uses = defaultdict(int)
+        for pin in pins:
+            uses[use_of(first[(bank, pin)])] += 1
+        bus, _, slot = group.partition(".")
+        used = uses.get("used", 0) > 0
+        if slot:
+            expect = int(slot) in SLOTS_USED.get(bank, {}).get(bus, set())
+        elif bus in ALWAYS_USED:
+            expect = True
+        else:
+            expect = None
+        if expect is not None and expect != used:
+            mismatches.append(f"{bank} {group} is {'used' if used else 'unused'}, "
+                              f"rtl/gsu_top.v has it {'used' if expect else 'unused'}")
+        item = {"bank": bank, "group": group, "direction": first[(bank, pins[0])]["direction"],
+                "bits": len(pins), "use": dict(uses)}
+        if not used:
+            item["status"] = "constant" if uses.get("constant") else "unused"
+            items.append(item)
+            continue
+
+        for check in ("setup", "hold"):
+            worst = None
+            problems = []
+            for mode, corner in scenarios:
+                name = f"{mode}_{corner}"
+                budgets, clock = sdc[mode]
+                latency = latencies[name].get(bank)
+                if latency is None:
+                    raise Unusable(f"{name}: no mean clock arrival for {bank}")
+                for pin in pins:
+                    timing = data[name].get((bank, pin))
+                    if timing is None:
+                        raise Unusable(f"{name}: {bank}/{pin} missing")
+                    if use_of(timing) != "used":
+                        continue
+                    result = check_pin(timing, budgets.get(pin, {}), clock, latency)[check]
+                    if "status" in result:
+                        problems.append(f"{pin} {result['status']} in {name}")
+                        continue
+                    if worst is None or result["margin"] < worst["margin"]:
+                        worst = dict(result, pin=pin, scenario=name)
+            entry = {}
+            if worst:
+                entry = {key: (round(value, 1) if isinstance(value, float) else value)
+                         for key, value in worst.items()}
+            if problems:
+                entry["problems"] = problems[:5] + ([f"{len(problems) - 5} more"] if len(problems) > 5 else [])
+            entry["status"] = "miss" if problems or (worst and worst["margin"] < 0) else "met"
+            item[check] = entry
+        item["status"] = "miss" if "miss" in (item["setup"]["status"], item["hold"]["status"]) else "met"
+        items.append(item)
+
+    misses = sum(1 for item in items for check in ("setup", "hold")
+                 if check in item and item[check]["status"] == "miss")
+    worst_by_bank = {}
+    for item in items:
+        for check in ("setup", "hold"):
+            margin = item.get(check, {}).get("margin")
+            if margin is not None and (item["bank"] not in worst_by_bank or margin < worst_by_bank[item["bank"]]):
+                worst_by_bank[item["bank"]] = margin
+
+    status = 1 if misses or mismatches else 0
+    result = {"status": status, "misses": misses, "context_mismatches": mismatches,
+              "worst_margin_ps": worst_by_bank, "scenarios": [f"{m}_{c}" for m, c in scenarios],
+              "mean_clock_arrival_ps": latencies,
+              "clock": {mode: clock for mode, (_, clock) in sdc.items()}, "items": items}
+    (out / "result.json").write_text(json.dumps(result, indent=2) + "\n")
+    write_table(out / "table.txt", items, scenarios)
+
+    for bank in BANKS:
+        if bank in worst_by_bank:
+            print(f"FIGURE budget_worst_margin_{bank.removeprefix('u_bank_')}_ps {worst_by_bank[bank]:.1f}")
+    print(f"FIGURE budget_misses {misses}")
+    print(f"FIGURE budget_context_mismatches {len(mismatches)}")
+    for text in mismatches:
+        print(f"budgets: {text}")
+    for item in items:
+        for check in ("setup", "hold"):
+            entry = item.get(check, {})
+            if entry.get("status") == "miss":
+                detail = (f"margin {entry['margin']:.1f} ps at {entry['pin']} in {entry['scenario']}"
+                          if "margin" in entry else "")
+                print(f"budgets: {item['bank']} {item['group']} {check} missed {detail} "
+                      f"{' '.join(entry.get('problems', []))}".rstrip())
+    return status
+
+
+def write_table(path, items, scenarios):
+    def cell(value, digits=1):
+        return "-" if value is None else f"{value:.{digits}f}"
+
+    lines = [
+        "Bank port budgets against the flat design, worst bit over "
+        + ", ".join(f"{m} {c}" for m, c in scenarios) + " (ps).",
+        "Setup: an input's arrival, or an output's time to the capture, counted from the",
+        "bank's mean clock arrival (actual must not exceed budget). Hold: the same early",
+        "(actual must not fall below budget). A negative margin misses.",
+        "",
+        f"{'bank':<10} {'ports':<12} {'dir':<3} {'bits':>4} {'use':<11} "
+        f"{'budget':>7} {'actual':>8} {'margin':>8} {'scenario':<11} "
+        f"{'budget':>6} {'actual':>8} {'margin':>8} {'scenario':<11} status",
+    ]
+    for item in items:
+        use = item["use"]
+        text = "/".join(f"{use[key]}{key[0]}" for key in ("used", "tied", "open", "constant") if use.get(key))
+        row = f"{item['bank']:<10} {item['group']:<12} {item['direction'][:3]:<3} {item['bits']:>4} {text:<11} "
+        for check in ("setup", "hold"):
+            entry = item.get(check, {})
+            row += (f"{cell(entry.get('budget'), 0):>{7 if check == 'setup' else 6}} "
+                    f"{cell(entry.get('actual')):>8} {cell(entry.get('margin')):>8} "
+                    f"{entry.get('scenario', '-'):<11} ")
+        lines.append(row + item["status"])
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (Unusable, OSError, KeyError, ValueError) as error:
+        print(f"budgets: cannot check: {error}", file=sys.stderr)
+        sys.exit(2)
