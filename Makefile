@@ -30,6 +30,7 @@ check:
 
 include flow/flow.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include model/murphi/model.mk
 
 # macros legal and every supply pin connected, on the placed bank
@@ -41,3 +42,8 @@ bank-flow-checks: bank-place
 .PHONY: top-early
 top-early: top-synth
 	signoff run signoff/gsu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/gsu_top.early
+
+# both levels to GDS, the sign-off command on each, and the own checks
+.PHONY: signoff
+signoff:
+	bash tests/signoff.sh

@@ -67,13 +67,14 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -max 590 $drain_in
     set_output_delay {*}$core -max 590 $drain_out
 }
-# The flow leaves scan_en free (see mode above) and so times it at the
-# functional period, where it matters only for shift: there the budget is
-# 3000 of 10000 ps. The flow gives it the whole cycle from the clock edge
-# instead of the stream budget, which keeps its paths timed and repaired
-# without asking the far banks for a functional-rate scan enable.
+# The flow leaves scan_en free (see mode above) and so times every scan
+# port at the functional period, though they switch only in shift. There a
+# scan path has 10000 - 3000 = 7000 ps, across the whole L to the far banks.
+# The flow gives the scan ports that same window on its 1176 ps clock, so
+# their paths stay timed and repaired without a functional-rate target.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -max [expr {1176 - 7000}] $scan_core_in
+    set_output_delay {*}$core -max [expr {1176 - 7000}] $scan_core_out
 }
 set_input_delay {*}$core -min 0 [concat $stream_in $drain_in $scan_core_in]
 set_output_delay {*}$core -min 0 [concat $stream_out $drain_out $scan_core_out]
@@ -134,12 +135,22 @@ proc crossing {from to} {
 # Every clk to pclk path ends at a gsu_sync first stage or at a register that
 # a synchronized handshake holds stable. We bound each to 1 ns so the
 # handshake timing holds, and drop the hold check, which the handshake makes
-# meaningless.
-lassign [crossing clk pclk] launch capture
-set_max_delay 1000 -ignore_clock_latency -from $launch -to $capture
-set_false_path -hold -from $launch -to $capture
+# meaningless. The pclk to clk side is bounded and freed of hold for the
+# same reason.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    lassign [crossing clk pclk] launch capture
+    set_max_delay 1000 -ignore_clock_latency -from $launch -to $capture
+    set_false_path -hold -from $launch -to $capture
 
-# The pclk to clk side is bounded and freed of hold for the same reason.
-lassign [crossing pclk clk] launch capture
-set_max_delay 1000 -ignore_clock_latency -from $launch -to $capture
-set_false_path -hold -from $launch -to $capture
+    lassign [crossing pclk clk] launch capture
+    set_max_delay 1000 -ignore_clock_latency -from $launch -to $capture
+    set_false_path -hold -from $launch -to $capture
+} else {
+    # The flow swaps every flop for a scan flop after reading this file, and
+    # exceptions on the old registers would be left empty. It bounds the same
+    # crossing paths by their clocks instead.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}

@@ -188,6 +188,29 @@ VDD and VSS bumps at a pitch of 50 um per rail over the L. The drop allowed is
 drops of the two levels add. Each SRAM is counted at 1.5 mW beyond its Liberty
 power, which is an estimate.
 
+Clock trees and scan
+--------------------
+
+In the bank the tree builder saw the register files behind their clock
+gates and gave the 32 gates a macro tree of their own, apart from the flops.
+The flow takes the gates off ``clk`` before the tree and hangs each on the
+nearest leaf buffer that drives flops afterwards, so the register files are
+clocked from the flops' tree. The tree is estimated on M5, where it runs,
+and the SDC is read again after it, because the port budgets count from the
+registers' mean clock arrival. Hold is repaired to 10 ps of margin, since
+flat timing reads hold inside a block a few picoseconds worse than the block
+alone.
+
+Every flop is swapped for the scan flop of the same drive and Vt (SDFH, whose
+only output is QN, so every flop inverts the chain) after the floorplan, and
+the chains are stitched after global placement. The bank has one chain from
+``scan_in`` to ``scan_out``, walked in strips so that its last flop sits near
+``scan_out``. The top has nine. The ``clk`` flops are shared among chains 0 to
+7, nearest pairs of flop and bank first, each chain taking at most a tenth
+more than an eighth of them, and chain k then runs through the bank whose
+number is k and leaves on ``scan_out[k]``. Chain 8 holds the ``pclk`` flops.
+No chain ends on a synchronizer's first stage.
+
 Budgets
 -------
 

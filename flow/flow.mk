@@ -18,7 +18,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)' \
 	$(BANK_FLOW_ARGS)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-early bank-clean bank-hooks
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-check bank-early bank-clean bank-hooks
 
 # ORFS compares dates, and a fresh checkout has new ones. Each group of
 # stages keeps a digest of its inputs' contents and is removed when it changes.
@@ -26,16 +26,21 @@ BANK_VARIANT_DIRS = $(foreach kind,results logs reports objects,$(BANK_WORK)/$(k
 BANK_SYNTH_INPUTS = $(wildcard $(BANK_HOME)/rtl/*.v $(BANK_HOME)/rtl/*.vh) \
 	$(BANK_HOME)/flow/bank/config.mk $(BANK_HOME)/constraints/gsu_bank.sdc
 BANK_FLOORPLAN_INPUTS = $(addprefix $(BANK_HOME)/flow/scripts/,bank_floorplan.tcl \
-	bank_scan.tcl bank_macros.tcl bank_pdn.tcl bank_pins.tcl)
-BANK_PLACE_INPUTS = $(addprefix $(BANK_HOME)/flow/scripts/,bank_scan_chain.tcl bank_fastroute.tcl)
+	bank_scan.tcl bank_macros.tcl bank_rows.tcl bank_pdn.tcl bank_pins.tcl bank_fastroute.tcl)
+BANK_PLACE_INPUTS = $(addprefix $(BANK_HOME)/flow/scripts/,bank_scan_chain.tcl)
+BANK_BACKEND_INPUTS = $(BANK_HOME)/flow/bank/backend.mk \
+	$(addprefix $(BANK_HOME)/flow/scripts/,bank_cts_pre.tcl bank_cts_post.tcl cts_repair.tcl bank_grt_pre.tcl)
+BANK_LATER = $(foreach stage,4 5 6,'$(BANK_RESULTS)/$(stage)_*')
 
 bank-hooks:
 	@$(BANK_HOME)/flow/scripts/stamp.sh $(BANK_RESULTS) synth "$(BANK_DONT_USE) $(BANK_FLOW_ARGS)" \
 		$(BANK_SYNTH_INPUTS) -- $(foreach dir,$(BANK_VARIANT_DIRS),'$(dir)/*')
 	@$(BANK_HOME)/flow/scripts/stamp.sh $(BANK_RESULTS) floorplan "" \
-		$(BANK_FLOORPLAN_INPUTS) -- '$(BANK_RESULTS)/2_*' '$(BANK_RESULTS)/3_*'
+		$(BANK_FLOORPLAN_INPUTS) -- '$(BANK_RESULTS)/2_*' '$(BANK_RESULTS)/3_*' $(BANK_LATER)
 	@$(BANK_HOME)/flow/scripts/stamp.sh $(BANK_RESULTS) place "" \
-		$(BANK_PLACE_INPUTS) -- '$(BANK_RESULTS)/3_*'
+		$(BANK_PLACE_INPUTS) -- '$(BANK_RESULTS)/3_*' $(BANK_LATER)
+	@$(BANK_HOME)/flow/scripts/stamp.sh $(BANK_RESULTS) backend "" \
+		$(BANK_BACKEND_INPUTS) -- $(BANK_LATER)
 
 bank-synth: bank-hooks
 	$(BANK_ORFS) synth
@@ -45,6 +50,15 @@ bank-floorplan: bank-hooks
 
 bank-place: bank-hooks
 	$(BANK_ORFS) 3_3_place_gp
+
+bank-cts: bank-hooks
+	$(BANK_ORFS) cts
+
+bank-route: bank-hooks
+	$(BANK_ORFS) route
+
+bank-final: bank-hooks
+	$(BANK_ORFS) finish
 
 bank-check: bank-place
 	$(BANK_ORFS) vars

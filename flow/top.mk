@@ -34,8 +34,8 @@ TOP_STANDIN_SIZE ?= 164.16 82.08
 TOP_BANK_DB = $(firstword $(wildcard $(foreach stage,$(TOP_BANK_STAGES),$(TOP_BANK_RESULTS)/$(stage).odb)) \
 	$(TOP_STANDIN_DB))
 
-.PHONY: bank-abstract top-plan top-synth top-floorplan top-place top-check \
-	top-report top-sources top-clean
+.PHONY: bank-abstract top-plan top-synth top-floorplan top-place top-cts top-route \
+	top-final top-check top-report top-sources top-clean
 
 $(TOP_STANDIN_DB): $(TOP_BANK_RESULTS)/1_synth.odb $(TOP_HOME)/flow/top/bank_standin.tcl
 	mkdir -p $(dir $@)
@@ -49,10 +49,12 @@ $(TOP_VIEWS)/gsu_bank_views.sdc: $(TOP_HOME)/constraints/gsu_bank.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 $(TOP_VIEWS)/gsu_bank.lef $(TOP_VIEWS)/gsu_bank_slow.lib $(TOP_VIEWS)/gsu_bank_fast.lib $(TOP_VIEWS)/gsu_bank_typical.lib &: \
-		$(TOP_BANK_DB) $(TOP_VIEWS)/gsu_bank_views.sdc $(TOP_HOME)/flow/top/bank_views.tcl
+		$(TOP_BANK_DB) $(TOP_VIEWS)/gsu_bank_views.sdc $(TOP_HOME)/flow/scripts/views.tcl
 	for corner in slow fast typical; do \
-		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/top/bank_views.tcl RUN_LOG_NAME_STEM=bank_views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DB=$(TOP_BANK_DB) VIEW_SDC=$(TOP_VIEWS)/gsu_bank_views.sdc || exit 1; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=bank_views_$$corner \
+			VIEW_NAME=gsu_bank VIEW_CORNER=$$corner VIEW_DB=$(TOP_BANK_DB) VIEW_OUT=$(TOP_VIEWS) \
+			VIEW_PIN_LAYER=M6 VIEW_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+			VIEW_SDC=$(TOP_VIEWS)/gsu_bank_views.sdc || exit 1; \
 	done
 	test -s $(TOP_VIEWS)/gsu_bank.lef -a -s $(TOP_VIEWS)/gsu_bank_slow.lib -a -s $(TOP_VIEWS)/gsu_bank_fast.lib -a -s $(TOP_VIEWS)/gsu_bank_typical.lib
 
@@ -78,6 +80,15 @@ top-floorplan: top-synth top-plan
 top-place: top-floorplan
 	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) vars
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 top-check:
 	openroad -python -no_splash -exit -threads $(TOP_THREADS) \

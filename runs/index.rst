@@ -67,3 +67,27 @@ reaches global and detailed routing.
      - not run
      - not run
      - 3,056 (cells)
+   * - `bank-route-01 <bank-route-01.rst>`_, run 2, 12% off every layer
+     - global routing (failed)
+     - not read
+     - not read
+     - not read
+     - 11,171 (M6 10,891)
+     - not run
+     - 6,672 (cells and macros)
+   * - `bank-route-01 <bank-route-01.rst>`_, run 3, 8% at global routing
+     - final report (failed, VSS rail)
+     - -22.2
+     - not read
+     - +4.8
+     - 0
+     - 0
+     - not read
+   * - `bank-route-01 <bank-route-01.rst>`_, run 4, bottom row removed, 30 ps setup margin
+     - GDS
+     - +8.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 6,607 (cells and macros)

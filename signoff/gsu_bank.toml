@@ -4,7 +4,8 @@ design = "designs/gsu_bank.json"
 
 [files]
 synth = "build/bankflow/results/asap7/gsu_bank/entries4096/1_2_yosys.v"
-odb = "build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb"
+odb = "build/bankflow/results/asap7/gsu_bank/entries4096/6_final.odb"
+gds = "build/bankflow/results/asap7/gsu_bank/entries4096/6_final.gds"
 
 [[mode]]
 name = "func"

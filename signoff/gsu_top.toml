@@ -1,12 +1,12 @@
 # Escolar-GSU top level
-include = "signoff/gsu_top.limits.toml"
+include = ["signoff/gsu_top.limits.toml", "signoff/gsu_top.sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/topflow/results/asap7/gsu_top/base/1_synth.v"
-odb = "build/topflow/results/asap7/gsu_top/base/6_final.odb"
-gds = "build/topflow/results/asap7/gsu_top/base/6_final.gds"
+synth = "build/topflow/results/asap7/gsu_top/entries4096/1_2_yosys.v"
+odb = "build/topflow/results/asap7/gsu_top/entries4096/6_final.odb"
+gds = "build/topflow/results/asap7/gsu_top/entries4096/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,4 +31,5 @@ reason = "scan flops and chains are inserted after synthesis"
 [[macro]]
 name = "gsu_bank"
 lef = "build/topflow/bank/entries4096/gsu_bank.lef"
+gds = "build/bankflow/results/asap7/gsu_bank/entries4096/6_final.gds"
 lib = { slow = "build/topflow/bank/entries4096/gsu_bank_slow.lib", fast = "build/topflow/bank/entries4096/gsu_bank_fast.lib", typical = "build/topflow/bank/entries4096/gsu_bank_typical.lib" }

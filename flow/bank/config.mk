@@ -1,5 +1,6 @@
 # ORFS configuration of the bank partition gsu_bank
 BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export BANK_ROOT
 BANK_ENTRIES ?= 4096
 
 export PLATFORM = asap7
@@ -53,17 +54,21 @@ export BANK_BAND_MIN = 10
 export PRE_FLOORPLAN_TCL = $(BANK_ROOT)/flow/scripts/bank_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BANK_ROOT)/flow/scripts/bank_scan.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_ROOT)/flow/scripts/bank_macros.tcl
+export PRE_TAPCELL_TCL = $(BANK_ROOT)/flow/scripts/bank_rows.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(BANK_ROOT)/flow/scripts/bank_pdn.tcl
 export POST_PDN_TCL = $(BANK_ROOT)/flow/scripts/bank_pins.tcl
+export FASTROUTE_TCL = $(BANK_ROOT)/flow/scripts/bank_fastroute.tcl
 
 # placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(BANK_ROOT)/flow/scripts/bank_scan_chain.tcl
 
-# routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
-export FASTROUTE_TCL = $(BANK_ROOT)/flow/scripts/bank_fastroute.tcl
-export HOLD_SLACK_MARGIN = 20
+# repair
+# Routing took 22 ps from the weight product's paths that global routing
+# had left at +0.2 ps, so every repair keeps a setup margin for it.
+export SETUP_SLACK_MARGIN = 30
+
+# clock tree, routing and the rest: flow/bank/backend.mk
+include $(BANK_ROOT)/flow/bank/backend.mk

@@ -1,23 +1,26 @@
-# Bank abstract and timing view, one corner a session
+# Abstract and timing view of a level, one corner a session
 set corner $::env(VIEW_CORNER)
 set bank_db $::env(VIEW_DB)
-set views $::env(TOP_BANK_VIEWS)
+set views $::env(VIEW_OUT)
+set name $::env(VIEW_NAME)
 
 read_db $bank_db
 set block [ord::get_db_block]
+set stage 1
+regexp {^([0-9])_} [file tail $bank_db] -> stage
 
 # supply pins
-# The bank's supply pins are its M6 straps. Where its database has no pin on
-# M6 (the pin placer can drop a supply pin on an edge instead), we promote
-# the M6 straps here, in this session only, so that the top grid reaches the
-# bank. The bank's own database is left as it is.
+# The bank's supply pins are its M6 straps, the top's its M9 straps. Where
+# the database has no pin on that layer (the pin placer can drop a supply
+# pin on an edge instead), we promote the straps here, in this session only,
+# so that the grid above reaches them. The database is left as it is.
 set tech [ord::get_db_tech]
-set pin_layer [$tech findLayer M6]
+set pin_layer [$tech findLayer $::env(VIEW_PIN_LAYER)]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set bterm [$block findBTerm $net_name]
     if {$net eq "NULL" || $bterm eq "NULL"} {
-        error "bank_views.tcl: the bank has no $net_name port"
+        error "views.tcl: $name has no $net_name port"
     }
     set on_layer 0
     foreach bpin [$bterm getBPins] {
@@ -46,26 +49,36 @@ foreach net_name {VDD VSS} {
         }
     }
     if {$promoted == 0} {
-        error "bank_views.tcl: $net_name has no M6 strap to make a pin of"
+        error "views.tcl: $net_name has no [$pin_layer getName] strap to make a pin of"
     }
-    puts "bank views: $net_name had no M6 pin, $promoted M6 straps promoted"
+    puts "views: $net_name had no [$pin_layer getName] pin, $promoted straps promoted"
 }
 
 # With both corners loaded, the fast view takes the slow clock to output,
 # so each session reads its own corner only.
 set corner_libs [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES} $corner]
-foreach lib [concat $::env($corner_libs) $::env(TOP_BANK_MACRO_LIB)] {
+foreach lib [concat $::env($corner_libs) [string map [list CORNER $corner] $::env(VIEW_MACRO_LIBS)]] {
     read_liberty $lib
 }
 
 # The view SDC has no set_driving_cell: write_timing_model would add the
 # clock port's driver to every arc.
+if {$stage >= 4} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set stage 1
-regexp {^([0-9])_} [file tail $bank_db] -> stage
-if {$stage >= 3} {
+# parasitics
+# A routed database is read with its extracted parasitics, a placed one with
+# the placement estimate.
+set spef [file rootname $bank_db].spef
+if {$stage >= 5} {
+    if {![file exists $spef]} {
+        error "views.tcl: routed database without $spef"
+    }
+    read_spef $spef
+} elseif {$stage >= 3} {
     estimate_parasitics -placement
 }
 if {$stage >= 4} {
@@ -73,8 +86,8 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name gsu_bank_$corner -cell_name gsu_bank $views/gsu_bank_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/gsu_bank.lef
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
-puts "bank views: $corner from [file tail $bank_db], stage $stage"
+puts "views: $name $corner from [file tail $bank_db], stage $stage"

@@ -2,6 +2,7 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_ENTRIES ?= 4096
 TOP_WORK ?= $(TOP_ROOT)/build/topflow
+export TOP_ROOT
 
 export PLATFORM = asap7
 export DESIGN_NAME = gsu_top
@@ -45,7 +46,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # floorplan
 export TOP_PLAN = $(TOP_WORK)/plan/$(FLOW_VARIANT)
 -include $(TOP_PLAN)/plan.mk
-export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/top/macros.tcl
 export TOP_ROW_HALO = 1.08
 export MACRO_PLACE_HALO = $(TOP_ROW_HALO) $(TOP_ROW_HALO)
@@ -67,9 +68,34 @@ export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/top/fences.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_ROOT)/flow/top/io.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/top/vt_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/top/post_place.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# Repair puts buffers on long nets over the banks; the legalizer needs the
+# reach to carry them to a channel (see dpl_reach.tcl).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {160 80}
+
+# clock tree
+# The bank's hooks serve here too: the tree is estimated on M5, clock gates
+# hang on the register tree, and the SDC is read again after the tree,
+# since the ports' budgets follow it.
+export BANK_ROOT = $(TOP_ROOT)
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/top/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/scripts/bank_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC = $(TOP_SDC)
+export CTS_BUF_DISTANCE = 60
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final
+# M8 and M9 carry only the power mesh, and the platform gives them no
+# resistance, which stops the final report's IR analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/top/final_pre.tcl
+export TOP_BANK_GDS ?= $(TOP_ROOT)/build/bankflow/results/asap7/gsu_bank/$(FLOW_VARIANT)/6_final.gds
+export ADDITIONAL_GDS = $(TOP_BANK_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -1,0 +1,2 @@
+# Before global routing
+source $::env(TOP_ROOT)/flow/top/dpl_reach.tcl

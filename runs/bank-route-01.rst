@@ -1,0 +1,96 @@
+Bank to GDS, first pass
+=======================
+
+The bank was taken from its placed database through the clock tree, global
+and detailed routing, fill and the final report on 8 threads. It needed four
+runs. Each fix below went into the next run.
+
+Run 1: the register files' clock gates on a macro tree
+------------------------------------------------------
+
+The tree builder sorted the 32 clock gates of the register files onto a tree
+of their own::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 32 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 1245 sinks.
+
+The plan hangs the gates on the register tree. The hook before the tree now
+takes the gates off ``clk``, and the hook after it connects each gate to the
+nearest leaf buffer that drives flops (32 gates on 73 leaves). The same run
+repaired hold to a 20 ps margin and inserted 1,733 hold buffers for 1,350
+endpoints, about one for every flop, most of them scan links. The margin is
+now 10 ps, which left 1,273 buffers, then 1,348 once the setup margin below
+was added.
+
+Run 2: global routing overflow on M6
+------------------------------------
+
+With 12% taken off every layer, global routing stopped after 30 extra
+iterations::
+
+    M6              239232        132762           55.50%             6 /  7 / 10891
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The register files block M1 to M4 over both macro rows, so every wire that
+crosses the bank east to west over them, the feedthrough slots in
+particular, runs on M6. A scratch run of the same database reproduced the
+overflow in 24 s with three iterations, and the router proposed 8%
+(GRT-0704). At 8% the same database routed with no overflow (M6 at 46.8%).
+Placement keeps its 12% margin, and a hook before global routing sets 8%.
+
+Run 3: routed, but a supply rail off the grid
+---------------------------------------------
+
+Detailed routing ended with no violation, and the final report stopped::
+
+    [WARNING PSM-0038] Unconnected shape on net VSS at (9.450um, -0.009um) - (28.782um, 0.009um), layer: M1.
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The VSS rail of the bottom row lies on the die's edge, and pdngen placed no
+via from it to the M5 straps, so the 76 cells of that row had no ground. The
+floorplan now removes the bottom row before the taps (a loss of 23 um2 of
+rows). Timing of this database, read with its extracted parasitics, was
+-22.2 ps at the slow corner (the weight product, ``u_pipeline/u_weight``)
+and +4.8 ps of hold at the fast corner. Global routing had left those paths
+at +0.2 ps, so every repair now keeps a setup margin of 30 ps.
+
+Run 4: routed and on the grid
+-----------------------------
+
+The fourth run went from the floorplan to GDS in 57 minutes, 42 of them in
+detailed routing, which ended with no violation. Both supplies are in one
+piece (``PSM-0040 All shapes on net VSS are connected``). The figures below
+were read with the flow's extracted parasitics (6_final.spef) in an own STA
+session a corner, mode ``func``, before any sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3
+     - run 4
+   * - worst setup slack, slow corner
+     - -22.2 ps
+     - +8.6 ps (``dr_out[10]``)
+   * - worst hold slack, fast corner
+     - +4.8 ps
+     - +5.1 ps (a register file's ``wmask_in``)
+   * - hold buffers after the tree and at global routing
+     - 1,273 and 139
+     - 1,348 and 87
+   * - global routing overflow
+     - 0
+     - 0
+   * - detailed routing violations
+     - 0
+     - 0
+   * - cells without fill and taps
+     - not counted
+     - 17,085 (2,113 um2 besides the macros)
+   * - drop in the flow's own analysis, worst rail
+     - not reached
+     - 26.8 mV (VDD)
+
+The flow's drop analysis feeds the grid at every M6 pin with its own power
+estimate, so its figure is not the sign-off one. Sign-off's IR check on
+this database is in the bank's sign-off run.

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Both levels from the sources to GDS, then the sign-off command on each and
+# the project's own checks. Prints one line per step and exits 1 if any step
+# missed. Set SIGNOFF_REUSE=1 to keep what build/ already holds.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/signoff-all
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=$out/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), see $log"
+        tail -n 5 "$log" | sed 's/^/    /'
+    fi
+    grep -h "^FIGURE\|^SIGNOFF" "$log" | sed 's/^/    /'
+}
+
+# Only SIGNOFF PASS passes; OPEN and PARTIAL exit 0 but are misses here.
+signoff_pass() {
+    local config=$1 folder=$2
+    signoff run "$config" --out "$folder" | tee "$folder.verdict"
+    tail -n 1 "$folder.verdict" | grep -q "^SIGNOFF PASS"
+}
+
+# builds
+if [[ ${SIGNOFF_REUSE:-0} != 1 ]]; then
+    rm -rf build/bankflow build/topflow build/handoff
+fi
+step bank-flow make --no-print-directory bank-final
+step top-flow make --no-print-directory top-final
+step views make --no-print-directory bank-views top-views
+
+# the sign-off command, bank first
+step signoff-bank signoff_pass signoff/gsu_bank.toml build/signoff/gsu_bank
+step signoff-top signoff_pass signoff/gsu_top.toml build/signoff/gsu_top
+
+# own checks
+step latency bash tests/latency/run.sh
+step fourstate bash tests/fourstate/run.sh
+step scan-bank bash tests/scan/run.sh bank
+step scan-top bash tests/scan/run.sh top
+step flat bash tests/flat/run.sh
+step budgets bash tests/budgets/run.sh
+step bus-plan openroad -python -no_splash -exit -threads 4 tests/busplan/bus_plan.py
+step layout-bank openroad -python -no_splash -exit tests/layout/figures.py bank
+step layout-top openroad -python -no_splash -exit tests/layout/figures.py top
+
+echo
+if ((failed)); then
+    echo "missed: ${failures[*]}"
+fi
+echo "$passed passed, $failed missed"
+((failed == 0))
