@@ -84,7 +84,15 @@ module gsu_drain_fifo #(
 
     always @(posedge clk) begin
         if (load)
-            {m_axis_tlast, m_axis_tdata} <= head;
+            m_axis_tdata <= head[255:0];
+    end
+
+    // tlast is reset so that it is never unknown, even with tvalid low
+    always @(posedge clk) begin
+        if (!rst_n)
+            m_axis_tlast <= 1'b0;
+        else if (load)
+            m_axis_tlast <= head[256];
     end
 
     // pointers and level
