@@ -23,7 +23,8 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ORFS compares dates, and a fresh checkout has new ones. Each group of
 # stages keeps a digest of its inputs' contents and is removed when it changes.
 BANK_VARIANT_DIRS = $(foreach kind,results logs reports objects,$(BANK_WORK)/$(kind)/asap7/gsu_bank/entries$(BANK_ENTRIES))
-BANK_SYNTH_INPUTS = $(wildcard $(BANK_HOME)/rtl/*.v $(BANK_HOME)/rtl/*.vh) \
+BANK_SYNTH_INPUTS = $(sort $(wildcard $(addprefix $(BANK_HOME)/rtl/,gsu_bank.v gsu_bank_*.v gsu_weight.v \
+	gsu_lzc16.v gsu_fp16_*.v gsu_sram.v gsu_clock_gate.v *.vh))) \
 	$(BANK_HOME)/flow/bank/config.mk $(BANK_HOME)/constraints/gsu_bank.sdc
 BANK_FLOORPLAN_INPUTS = $(addprefix $(BANK_HOME)/flow/scripts/,bank_floorplan.tcl \
 	bank_scan.tcl bank_macros.tcl bank_rows.tcl bank_pdn.tcl bank_pins.tcl bank_fastroute.tcl)
