@@ -19,6 +19,13 @@ sdc = ["constraints/gsu_bank.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# scan is stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and the chain are inserted after synthesis"
+
 # Bank port budgets, least over the slots of each bus; the SDC has the
 # figure of every slot.
 [[timing.port]]
