@@ -40,18 +40,20 @@ def parse_sdc(path):
         if words[0] in ("set_input_delay", "set_output_delay"):
             match = re.fullmatch(r"set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{clk\}\]"
                                  r"(?: -reference_pin \[get_pins \{[^}]*\}\])?"
-                                 r"(?: -(rise|fall))? -(min|max) -add_delay \[get_ports \{([^}]*)\}\]", line)
+                                 r"(?: -(rise|fall))?(?: -(min|max))? -add_delay \[get_ports \{([^}]*)\}\]", line)
             if not match:
                 raise Unusable(f"{path}:{number}: unparsed line: {line}")
             kind, value, edge, side, ports = match.groups()
+            # write_sdc leaves out -min and -max when the two are equal.
             for port in ports.split():
-                key = (kind, side)
-                old = budgets[port].get(key)
-                # With separate edges the tighter one counts.
-                new = float(value)
-                if old is not None and edge:
-                    new = min(old, new) if side == "max" else max(old, new)
-                budgets[port][key] = new
+                for one_side in ([side] if side else ["max", "min"]):
+                    key = (kind, one_side)
+                    old = budgets[port].get(key)
+                    # With separate edges the tighter one counts.
+                    new = float(value)
+                    if old is not None and edge:
+                        new = min(old, new) if one_side == "max" else max(old, new)
+                    budgets[port][key] = new
         elif words[0] == "create_clock":
             match = re.search(r"-name clk -period ([\d.]+)", line)
             if not match:

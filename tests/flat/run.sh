@@ -91,6 +91,7 @@ extract() {
     EXTRACT_ODB=$odb EXTRACT_SPEF=$spef.part EXTRACT_RULES=$platform/rcx_patterns.rules \
         timeout "$limit" openroad -no_init -no_splash -exit -threads 4 tests/flat/extract.tcl \
         > "$spef.log" 2>&1 || fail "extraction of $odb failed (see $spef.log)"
+    [ -s "$spef.part" ] || fail "extraction of $odb wrote no SPEF (see $spef.log)"
     mv "$spef.part" "$spef"
 }
 
@@ -146,27 +147,31 @@ export FLAT_SDC=$root/constraints/gsu_top.sdc
 export FLAT_BANKS="u_bank_h0 u_bank_h1 u_bank_h2 u_bank_h3 u_bank_v0 u_bank_v1 u_bank_v2 u_bank_v3"
 export FLAT_PINS=$pins
 
-# One session a corner and mode, the two modes of a corner side by side on
-# two threads each. The modes get sessions of their own because the SDC
-# helper keeps state from the first mode's clocks.
+# One session a corner and mode, all side by side, sharing four threads.
+# The modes get sessions of their own because the SDC helper keeps state
+# from the first mode's clocks. Most of a session is single-threaded Tcl.
+sessions=$(( $(echo $corners | wc -w) * $(echo $modes | wc -w) ))
+threads=$(( 4 / sessions ))
+[ "$threads" -ge 1 ] || threads=1
+[ "$sessions" -le 4 ] || fail "at most four sessions at a time"
+started=$(date +%s)
 for corner in $corners; do
     case $corner in
         slow) tag=SS ;;
         fast) tag=FF ;;
         *) fail "unknown corner $corner" ;;
     esac
-    started=$(date +%s)
     for mode in $modes; do
         (
             FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBERTY=$(liberty $tag) \
                 FLAT_PREFIX=$out/${mode}_$corner \
-                timeout "$limit" sta -no_init -no_splash -threads 2 -exit tests/flat/flat.tcl \
+                timeout "$limit" sta -no_init -no_splash -threads $threads -exit tests/flat/flat.tcl \
                 > "$out/${mode}_$corner.log" 2>&1
             echo $? > "$out/${mode}_$corner.status"
         ) &
     done
-    wait
-    echo "flat: $corner corner in $(( $(date +%s) - started )) s"
 done
+wait
+echo "flat: $sessions sessions in $(( $(date +%s) - started )) s"
 
 python3 tests/flat/summary.py --out "$out" --corners "$corners" --modes "$modes"
