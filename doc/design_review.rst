@@ -68,7 +68,10 @@ covers it. Runs named ``test=NAME`` are runs of the top-level testbench
      - Each macro's ``rclk`` and ``wclk`` have their own clock gate, enabled a
        cycle early by that macro's read or write, with ``scan_en`` as test
        enable.
-     - bank ``signoff run --only power,ir`` on the workload (not run yet)
+     - bank ``signoff run`` on the routed bank (runs/bank-route-01.rst):
+       0.35 to 0.37 mW a macro from Liberty on the sustained workload,
+       1.86 mW with the 1.5 mW estimate, 34.7 mW for the bank, and a static
+       drop of 0.31%
    * - DR-7
      - With 2,048 entries the bank has eight macros and, at 53% and 2:1, an
        outline of about 136 by 68 um. Two rows of 33.6 um macros leave a

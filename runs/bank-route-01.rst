@@ -94,3 +94,115 @@ session a corner, mode ``func``, before any sign-off run.
 The flow's drop analysis feeds the grid at every M6 pin with its own power
 estimate, so its figure is not the sign-off one. Sign-off's IR check on
 this database is in the bank's sign-off run.
+
+Sign-off run
+------------
+
+``signoff run signoff/gsu_bank.toml`` on run 4's database gave SIGNOFF FAIL
+with 24 checks passed, among them slack (+8.6 ps setup at the slow corner,
++5.1 ps hold at the fast one), routing, DRC, LVS, gate-level simulation, power
+and IR drop (0.31% against the bank's 1.0%). It failed:
+
+- ``electrical``: the register files' clock gates (ICGx1) drive their macro
+  clock pins with up to 0.528 ns of slew at the slow corner (limit 0.32 ns),
+  and the feedthrough ports of slots 1 and 3 run from port to port with no
+  buffer (477 ports), so some reach 0.343 ns. The flow keeps ICG cells on
+  its don't-use list, so repair could not size the gates up, and ORFS's port
+  buffering leaves a net that joins two ports alone.
+- ``equiv`` and ``rtl``: the configuration did not yet list the flow's scan
+  chain as inserted, so the scan multiplexers counted as differences. It
+  does now.
+- ``record``: runs/signoff.csv had no row for the bank yet.
+
+The bank's power on the sustained workload is 34.7 mW, 29.8 mW of it in the
+register files with the estimate of 1.5 mW each. Each macro's share from its
+Liberty view, with its gated clocks (DR-6), is below (mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - internal
+     - switching
+     - leakage
+     - total
+   * - ``g_macro[0]``
+     - 0.231
+     - 0.0017
+     - 0.129
+     - 0.361
+   * - ``g_macro[1]``
+     - 0.230
+     - 0.0011
+     - 0.129
+     - 0.360
+   * - ``g_macro[2]``
+     - 0.229
+     - 0.0004
+     - 0.129
+     - 0.358
+   * - ``g_macro[3]``
+     - 0.236
+     - 0.0002
+     - 0.129
+     - 0.365
+   * - ``g_macro[4]``
+     - 0.237
+     - 0.0002
+     - 0.129
+     - 0.366
+   * - ``g_macro[5]``
+     - 0.239
+     - 0.0008
+     - 0.129
+     - 0.369
+   * - ``g_macro[6]``
+     - 0.231
+     - 0.0014
+     - 0.129
+     - 0.361
+   * - ``g_macro[7]``
+     - 0.227
+     - 0.0009
+     - 0.129
+     - 0.357
+   * - ``g_macro[8]``
+     - 0.230
+     - 0.0020
+     - 0.129
+     - 0.361
+   * - ``g_macro[9]``
+     - 0.234
+     - 0.0011
+     - 0.129
+     - 0.364
+   * - ``g_macro[10]``
+     - 0.228
+     - 0.0009
+     - 0.129
+     - 0.358
+   * - ``g_macro[11]``
+     - 0.232
+     - 0.0008
+     - 0.129
+     - 0.362
+   * - ``g_macro[12]``
+     - 0.235
+     - 0.0003
+     - 0.129
+     - 0.364
+   * - ``g_macro[13]``
+     - 0.236
+     - 0.0006
+     - 0.129
+     - 0.365
+   * - ``g_macro[14]``
+     - 0.222
+     - 0.0002
+     - 0.129
+     - 0.352
+   * - ``g_macro[15]``
+     - 0.240
+     - 0.0012
+     - 0.129
+     - 0.370

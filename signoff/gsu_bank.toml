@@ -26,6 +26,16 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and the chain are inserted after synthesis"
 
+# Synthesis merges registers that always hold equal values. The RTL's
+# write masks and write-clock enables of the register files come out as the
+# array's write_high, write_low and write_select, and the pipeline's
+# look-ahead products and some bits of the drain and clear stages have no
+# register of their own in the netlist.
+[[retimed]]
+registers = ["u_array.g_macro*.u_sram.u_wclk_gate.enable", "u_array.g_macro*.u_sram.write_mask*",
+    "u_pipeline.clear*", "u_pipeline.drain*", "u_pipeline.product0_ahead*", "u_pipeline.product1_ahead*"]
+reason = "synthesis merges equal registers"
+
 # Bank port budgets, least over the slots of each bus; the SDC has the
 # figure of every slot.
 [[timing.port]]
