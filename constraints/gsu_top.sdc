@@ -135,13 +135,13 @@ proc crossing {from to} {
 # Every clk to pclk path ends at a gsu_sync first stage or at a register that
 # a synchronized handshake holds stable. We bound each to 1 ns so the
 # handshake timing holds, and drop the hold check, which the handshake makes
-# meaningless. The pclk to clk side is bounded and freed of hold for the
-# same reason.
+# meaningless.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     lassign [crossing clk pclk] launch capture
     set_max_delay 1000 -ignore_clock_latency -from $launch -to $capture
     set_false_path -hold -from $launch -to $capture
 
+    # The pclk to clk side is bounded and freed of hold for the same reason.
     lassign [crossing pclk clk] launch capture
     set_max_delay 1000 -ignore_clock_latency -from $launch -to $capture
     set_false_path -hold -from $launch -to $capture
@@ -151,6 +151,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # crossing paths by their clocks instead.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+    # pclk to clk, the same crossing paths by their clocks
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 }
