@@ -100,9 +100,11 @@ set_output_delay {*}$apb -min 0 $scan_apb_out
 # two-flop synchronizer. We bound the wire to it and drop its hold check,
 # which the synchronizer makes meaningless.
 # Each also gets a zero input delay on its own clock, so that the
-# synchronizer's first stage counts as constrained.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# synchronizer's first stage counts as constrained. The delay counts from
+# the clock's edge at the port, not from the registers' mean arrival, so
+# the 1 ns bound is the wire's alone however late the tree clocks them.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

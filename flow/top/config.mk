@@ -75,12 +75,10 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export DETAIL_PLACEMENT_ARGS = -max_displacement {160 80}
 
 # clock tree
-# The bank's hooks serve here too: the tree is estimated on M5, clock gates
-# hang on the register tree, and the SDC is read again after the tree,
-# since the ports' budgets follow it.
-export BANK_ROOT = $(TOP_ROOT)
+# As in the bank, the SDC is read again after the tree, since the ports'
+# budgets follow it.
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/top/cts_pre.tcl
-export POST_CTS_TCL = $(TOP_ROOT)/flow/scripts/bank_cts_post.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(TOP_SDC)
 export CTS_BUF_DISTANCE = 60

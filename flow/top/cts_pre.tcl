@@ -1,6 +1,6 @@
 # Before the clock tree
-# As in the bank: the tree is estimated on M5, and the drain FIFO's clock
-# gates come off clk, to be hung on the register tree's leaves afterwards
-# (the tree builder would give them a macro tree with the banks).
-source $::env(TOP_ROOT)/flow/scripts/bank_cts_pre.tcl
+# The tree is estimated on M5, as in the bank. The drain FIFO's clock gates
+# stay on clk: each drives a row of 257 flops and needs the tree built below
+# it, which the tree builder does only for a gate it reaches.
+set_wire_rc -clock -layer M5
 source $::env(TOP_ROOT)/flow/top/dpl_reach.tcl

@@ -20,9 +20,34 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Nearest neighbour from the end of the chain backward, so that the last
-# flop sits next to the chain's end. Returns the flops in chain order.
+# The flops of one clock net, the drain FIFO's gated rows or clk itself,
+# stay together in a chain. A link between flops on two gated branches
+# carries their skew into its hold check: with the flops mixed by place
+# alone, hold repair ran out of buffers (RSZ-0060 at 5,411) on such links.
+# Groups go farthest from the end first, each by nearest neighbour.
 proc chain_order {flops end} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ranked {}
+    dict for {net members} $groups {
+        set nearest 1e30
+        foreach flop $members {
+            set nearest [expr {min($nearest, [distance $end [center $flop]])}]
+        }
+        lappend ranked [list $nearest $members]
+    }
+    set order {}
+    foreach group [lsort -real -decreasing -index 0 $ranked] {
+        lappend order {*}[group_order [lindex $group 1] $end]
+    }
+    return $order
+}
+
+# Nearest neighbour from the end backward, so that the group's last flop
+# sits nearest the end.
+proc group_order {flops end} {
     set left {}
     foreach flop $flops {
         lappend left [list $flop [center $flop]]
