@@ -17,6 +17,8 @@ module fourstate_watch #(
     integer unknown = 0;
     integer checked = 0;
     real    first_unknown_ns = -1.0;
+    reg [WIDTH-1:0] unknown_bits = {WIDTH{1'b0}};
+    integer index;
 
     // the cycle that starts the last known stretch
     always @(negedge clock) begin
@@ -25,6 +27,9 @@ module fourstate_watch #(
             known_from = -1;
             if (checking) begin
                 unknown = unknown + 1;
+                for (index = 0; index < WIDTH; index = index + 1)
+                    if (value[index] !== 1'b0 && value[index] !== 1'b1)
+                        unknown_bits[index] = 1'b1;
                 if (first_unknown_ns < 0.0)
                     first_unknown_ns = $realtime;
             end
@@ -37,8 +42,8 @@ module fourstate_watch #(
     end
 
     task report;
-        $display("FOURSTATE %0s clock=%0s known_from=%0d known_ns=%0.3f unknown=%0d checked=%0d first_unknown_ns=%0.3f",
-                 NAME, CLOCK, known_from, known_ns, unknown, checked, first_unknown_ns);
+        $display("FOURSTATE %0s clock=%0s known_from=%0d known_ns=%0.3f unknown=%0d checked=%0d first_unknown_ns=%0.3f unknown_bits=%b",
+                 NAME, CLOCK, known_from, known_ns, unknown, checked, first_unknown_ns, unknown_bits);
     endtask
 
 endmodule

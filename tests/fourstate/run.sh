@@ -106,6 +106,8 @@ for line in open(f"{out}/sim.log"):
             "unknown_cycles": int(fields["unknown"]),
             "checked_cycles": int(fields["checked"]),
             "first_unknown_ns": float(fields["first_unknown_ns"]),
+            "width": len(fields["unknown_bits"]),
+            "unknown_bits": [index for index, bit in enumerate(reversed(fields["unknown_bits"])) if bit == "1"],
         }
     else:
         print(f"fourstate: cannot run: unparsed line {line.strip()!r}", file=sys.stderr)
@@ -123,7 +125,11 @@ for name in names:
     bad += not result["passed"]
     known = (f"known from {result['clock']} cycle {result['known_from_cycle']} "
              f"({result['known_from_ns']:.1f} ns)") if result["known_from_cycle"] > 0 else "unknown at the end"
-    unknown = f", first unknown at {result['first_unknown_ns']:.1f} ns" if result["unknown_cycles"] else ""
+    unknown = ""
+    if result["unknown_cycles"]:
+        unknown = f", first unknown at {result['first_unknown_ns']:.1f} ns"
+        if result["width"] > 1:
+            unknown += f", bits {', '.join(map(str, result['unknown_bits']))}"
     print(f"{name}: {known}, unknown in {result['unknown_cycles']} of {result['checked_cycles']} "
           f"checked cycles{unknown}; {'pass' if result['passed'] else 'FAIL'}")
 print(f"resets released at {window['release_ns']:.1f} ns, checked from {window['check_from_ns']:.1f} "
