@@ -329,10 +329,12 @@ def main():
         for check in ("setup", "hold"):
             entry = item.get(check, {})
             if entry.get("status") == "miss":
-                detail = (f"margin {entry['margin']:.1f} ps at {entry['pin']} in {entry['scenario']}"
-                          if "margin" in entry else "")
-                print(f"budgets: {item['bank']} {item['group']} {check} missed {detail} "
-                      f"{' '.join(entry.get('problems', []))}".rstrip())
+                words = []
+                if entry.get("problems"):
+                    words.append("not checked: " + ", ".join(entry["problems"]))
+                if "margin" in entry:
+                    words.append(f"worst margin {entry['margin']:.1f} ps at {entry['pin']} in {entry['scenario']}")
+                print(f"budgets: {item['bank']} {item['group']} {check} missed, {'; '.join(words)}")
     return status
 
 
