@@ -109,6 +109,15 @@ covers it. Runs named ``test=NAME`` are runs of the top-level testbench
        record was scattered or dropped, and a batch of dropped records only
        is drained as zeros.
      - ``test=dropped``
+   * - DR-11
+     - The west arm's MY banks and ``u_bank_h3`` stand on the die's outer
+       edge with their east-edge pins on it. The top ties the unused
+       feedthrough inputs there, and the bank's abstract blocks M1 to M6, so
+       no route reaches them and the top's global routing overflows.
+     - high
+     - A strip of a few microns between the banks and the die's outer edges,
+       in the next top floorplan (not done yet).
+     - top global routing (runs/top-route-01.rst)
 
 The following were worked through and found sound: the look-ahead forwarding
 for runs of two to four updates and gaps of one to four cycles, masked writes to

@@ -91,3 +91,35 @@ reaches global and detailed routing.
      - 0
      - 0
      - 6,607 (cells and macros)
+   * - `top-route-01 <top-route-01.rst>`_, trial on the bank's tree views
+     - detailed placement (failed, DPL-0036)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - `top-route-01 <top-route-01.rst>`_, FIFO gates off the tree
+     - clock tree (stopped)
+     - -1,864
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - `top-route-01 <top-route-01.rst>`_, chains by position only
+     - clock tree (failed, RSZ-0060)
+     - -19.7
+     - not read
+     - -184
+     - not run
+     - not run
+     - not read
+   * - `top-route-01 <top-route-01.rst>`_, chains by clock net
+     - global routing (stopped, overflow)
+     - +4.4 (tree)
+     - not read
+     - +10.0 (tree)
+     - 60,866 after two iterations (scratch run)
+     - not run
+     - not read

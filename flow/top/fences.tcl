@@ -114,7 +114,7 @@ foreach bank {v2 v3} {
     set insts [members $block [list u_station_$bank u_drain_station_$bank]]
     lassign [pin_span $block u_bank_$bank {sc_in* dr_out*}] low high
     set middle [expr {($north + ($low + $high) / 2.0) / 2.0}]
-    set left [snap [expr {$bank_w + $halo}] $site]
+    set left [snap [expr {[dict get $top_plan strip] + $bank_w + $halo}] $site]
     set width [expr {$east - $left}]
     set tall [expr {[cell_area $insts] / $fill / $width}]
     fence $block station_$bank $insts $left [snap [expr {$middle - $tall / 2.0}] $row] \

@@ -10,6 +10,7 @@ from pathlib import Path
 
 CHANNEL_MAX_UM = 12.0
 CHANNEL_MIN_UM = 6.0
+EDGE_STRIP_UM = 2.0
 GRADIENT_SPAN_UM = 30.0
 
 SOUTH_ARM = ["u_bank_h0", "u_bank_h1", "u_bank_h2", "u_bank_h3"]
@@ -150,14 +151,19 @@ def make_plan(bank_lef, tech_lef, cell_lef, tracks_tcl, site_name="asap7sc7p5t",
 
     pitch_x = width + channel_x
     pitch_y = height + channel_y
-    die = [0, 0, 5 * width + 4 * channel_x, 5 * height + 4 * channel_y]
-    corner = [pitch_x, pitch_y]
+
+    # The west arm's MY banks and the last bank of the south arm turn their
+    # east-edge pins to the die's outer edges. A strip of rows on both sides
+    # keeps those pins in reach of the cells that tie the unused ones.
+    strip = math.ceil(to_dbu(EDGE_STRIP_UM, dbu) / grid_x) * grid_x
+    die = [0, 0, 2 * strip + 5 * width + 4 * channel_x, 5 * height + 4 * channel_y]
+    corner = [strip + pitch_x, pitch_y]
 
     banks = {}
     for index, name in enumerate(SOUTH_ARM):
-        banks[name] = {"x": (index + 1) * pitch_x, "y": 0, "orient": "R0"}
+        banks[name] = {"x": strip + (index + 1) * pitch_x, "y": 0, "orient": "R0"}
     for index, name in enumerate(WEST_ARM):
-        banks[name] = {"x": 0, "y": (index + 1) * pitch_y, "orient": "MY"}
+        banks[name] = {"x": strip, "y": (index + 1) * pitch_y, "orient": "MY"}
 
     # Channels between banks and the spines along the arms' inner edges
     channels = {}
@@ -166,10 +172,10 @@ def make_plan(bank_lef, tech_lef, cell_lef, tracks_tcl, site_name="asap7sc7p5t",
         channels[f"{left}_east"] = [banks[left]["x"] + width, 0,
                                     banks[SOUTH_ARM[index + 1]]["x"], height]
         lower = WEST_ARM[index]
-        channels[f"{lower}_north"] = [0, banks[lower]["y"] + height,
-                                      width, banks[WEST_ARM[index + 1]]["y"]]
-    channels["south_spine"] = [pitch_x, height, die[2], pitch_y]
-    channels["west_spine"] = [width, pitch_y, pitch_x, die[3]]
+        channels[f"{lower}_north"] = [strip, banks[lower]["y"] + height,
+                                      strip + width, banks[WEST_ARM[index + 1]]["y"]]
+    channels["south_spine"] = [corner[0], height, die[2] - strip, pitch_y]
+    channels["west_spine"] = [strip + width, pitch_y, corner[0], die[3]]
 
     span = to_dbu(GRADIENT_SPAN_UM, dbu)
     edges = {
@@ -180,7 +186,7 @@ def make_plan(bank_lef, tech_lef, cell_lef, tracks_tcl, site_name="asap7sc7p5t",
         },
         "bottom": {
             "patterns": DRAIN_PINS + APB_PINS,
-            "segments": [[0, 0, pitch_x, 0]],
+            "segments": [[0, 0, corner[0], 0]],
         },
         "left": {
             "patterns": LEFT_PINS,
@@ -198,12 +204,13 @@ def make_plan(bank_lef, tech_lef, cell_lef, tracks_tcl, site_name="asap7sc7p5t",
         "grid": [grid_x, grid_y],
         "channel": [channel_x, channel_y],
         "die": die,
-        "elbow": [0, 0, pitch_x, pitch_y],
-        "notch": [pitch_x, pitch_y, die[2], die[3]],
+        "strip": strip,
+        "elbow": [0, 0, corner[0], pitch_y],
+        "notch": [corner[0], pitch_y, die[2], die[3]],
         "banks": banks,
         "channels": channels,
         "edges": edges,
-        "l_area": die[2] * die[3] - (die[2] - pitch_x) * (die[3] - pitch_y),
+        "l_area": die[2] * die[3] - (die[2] - corner[0]) * (die[3] - pitch_y),
     }
 
 
@@ -225,6 +232,7 @@ def write_tcl(plan, path):
     put("dbu", dbu)
     put("bank", tcl_list(plan["bank"], dbu))
     put("channel", tcl_list(plan["channel"], dbu))
+    put("strip", um(plan["strip"], dbu))
     for key in ("die", "elbow", "notch"):
         put(key, tcl_list(plan[key], dbu))
     for name, bank in plan["banks"].items():

@@ -13,16 +13,25 @@ L-shaped top (`gsu_top`).
 
 The picture shows the top at global placement: the eight bank abstracts in
 the two arms, the elbow with the top's logic, and the notch (hatched) kept
-free for the MLP engine's weight memory.
+free for the MLP engine's weight memory. The routed bank is in
+[runs/gsu_bank_final.png](runs/gsu_bank_final.png): two rows of eight register
+files with the logic columns between facing pairs and the central band.
 
 ## Status
 
-The design is **not signed off**. It has reached global placement at both
-levels. Clock trees, routing, GDS and a whole `signoff run` are the next
-work. The bank figures below come from commit 33e2cb4, the top's from
-the commit that added runs/top-place-02.rst, and the testbench and mutant figures from `signoff run --only
-design,bench,mutants` on c6a9174. Each row names its run
-record in `runs/`.
+The design is **not signed off**. The bank is routed to GDS and has had one
+whole `signoff run` (SIGNOFF FAIL, its misses listed in `signoff/pending`).
+The top has reached its clock tree on the routed bank's views. Its global
+routing did not converge, because the top ties unused feedthrough inputs
+whose pins lie on the die's outer edge, out of any route's reach (DR-11 in
+the design review). So the top has no routed database, GDS or sign-off run
+yet, and the RTL is not frozen.
+
+Figures come from these commits: the bank's layout and sign-off from
+a83878c (runs/bank-route-01.rst), the top at global placement from e920904
+(runs/top-place-02.rst), the top's clock tree from 66f8d34
+(runs/top-route-01.rst), and the testbench, coverage and mutant figures from
+`signoff run` on a83878c.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -30,35 +39,44 @@ record in `runs/`.
 | full drain | 4,096 cycles | 4,096 cycles | testbench `test=workload` |
 | input port to every bank's input register | at most 7 cycles, equal | 7 for all eight banks | `tests/latency` |
 | SRAM read to drain port | at most 6 cycles | 6 for all eight banks | `tests/latency` |
-| bank setup slack at global placement, slow corner | no worse than -59 ps | +10.9 ps | runs/bank-place-01.rst |
+| bank setup and hold slack, extracted, slow and fast corners, both modes | met | +8.6 ps setup (slow), +5.1 ps hold (fast) | bank sign-off, runs/bank-route-01.rst |
 | top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
-| bank starting utilization | 53% | 53.0% at floorplan, 54.0% placed | runs/bank-place-01.rst |
+| top setup and hold after the clock tree (flow's estimate) | met | +4.4 ps, +10.0 ps | runs/top-route-01.rst |
+| top timing with extracted parasitics | met | not run (no routed top) | |
+| bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 56.0% routed | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
-| channels between banks | at most 12 um | 8.64 um | runs/top-place-01.rst |
-| SLVT share | at most 28% of cells | 0% (bank); top 28.3% after synthesis, 0.0% after the swap at placement | synthesis reports |
-| cells per bank | about 21,000 | 15,209 | runs/bank-place-01.rst |
-| cells at the top | about 14,000 | 17,579 | runs/top-place-01.rst |
-| timing with extracted parasitics, both corners, both modes | met | not run | |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | not run | |
-| port budgets in all eight contexts | met | not run | |
-| bus plan against the routed database | matches | not run (no routed database) | |
-| mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% | `signoff run --only mutants` |
+| channels between banks | at most 12 um | 8.64 um | `tests/layout/figures.py top` at placement |
+| SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.0% (top, placed) | `tests/layout/figures.py` |
+| cells per bank | about 21,000 | 17,085 routed, without fill and taps | runs/bank-route-01.rst |
+| bank static IR drop | 1.0% | 0.31% | bank sign-off |
+| top static IR drop | 2.0% | not run | |
+| bank DRC, LVS, routing | clean | clean | bank sign-off |
+| bank slew, capacitance, port buffers | met | missed: clock-gate slew 0.528 ns (limit 0.32), 477 feedthrough ports unbuffered | bank sign-off, `signoff/pending` |
+| port budgets in all eight contexts | met | not run (no routed top) | |
+| bus plan against the routed database | matches | not run (no routed top); 32 segments, 0 mismatches at placement | doc/bus_plan.rst |
+| scan shift through every chain | passes | bank: 1 chain of 1,245 flops passes; top not run | `tests/scan/run.sh` |
+| no control output unknown after reset | 0 unknown | 0 (RTL) | `tests/fourstate/run.sh` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% (top); bank passes | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` |
 
 Closed: specification and review table, reference model and Murphi models,
-the full RTL, the self-checking testbench (ten runs, all passing), the
-latency test, constraints of both modes for both levels, the bank flow
-through global placement at 2,048, 4,096 and 8,192 entries, and the top flow
-through global placement.
+the RTL, the self-checking testbench (ten runs, all passing on RTL and on the
+bank's synthesized and final netlists), the latency test, the four-state
+reset check, constraints of both modes for both levels, the bank flow to GDS
+with its clock tree, routing and views for the top, and the top flow through
+its clock tree with nine scan chains.
 
-Open, each with its reason in `signoff/pending` once a whole sign-off run
-exists: scan stitching at the top, clock trees, routing, GDS, bank views from
-a routed bank, extracted timing at both corners, IR drop, DRC and LVS, flat
-timing across the levels, port budgets in all eight contexts, the bus plan,
-and the scan shift and four-state simulations.
+Open, each with its reason in `signoff/pending` or in the run records: the
+bank's clock-gate slew and feedthrough buffers (next bank run), the top's
+global routing, its detailed routing, GDS and sign-off run, the elbow's
+bottom supply rail, flat timing across the levels, port budgets in all eight
+contexts, the bus plan on a routed top, the top's scan shift simulation, and
+the RTL freeze, which waits for the top's sign-off run.
 
-The testbench catches 28 of 30 mutants over all modules and 17 of 20 in
-control logic, and covers 99.6% of lines and branches. The five survivors are
-listed with their reasons in the test plan.
+The four-state check found `m_axis_tlast` unknown after reset until the
+first drain; it now has a reset. The testbench catches 28 of 30 mutants over
+all modules and 17 of 20 in control logic, and covers 99.6% of lines and
+branches. The five survivors are listed with their reasons in the test plan.
 
 ## Tools
 
@@ -72,7 +90,10 @@ KLayout with its Python module, Python 3, and rumur for the Murphi models.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command that CI runs: unit tests, generated cases, latency test, `signoff run --only lock,design,bench,mutants` on the top and `lock,design,bench` on the bank, the bank flow through global placement with its floorplan and placed-design checks, and `signoff run --early` on both levels |
+| `make check` | the test command that CI runs: unit tests, generated cases, latency test, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on the bank, the bank flow through global placement with its floorplan and placed-design checks, and `signoff run --early` on both levels |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on the bank and then the top, and the project's own checks (`tests/signoff.sh`); hours, outside CI |
+| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF and SDC |
+| `make bank-final`, `make top-final` | one level to GDS (`bank-cts`, `bank-route`, `top-cts`, `top-route` stop earlier) |
 | `make model` | both Murphi models and the counterexample variants (outside CI, about 4 minutes) |
 | `make bank-place` | bank synthesis, floorplan and global placement (`BANK_ENTRIES=2048` or `8192` for the other sizes) |
 | `make top-place` | bank views, top synthesis, L floorplan and global placement |
