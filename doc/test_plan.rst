@@ -194,6 +194,53 @@ t+6 of its acceptance (seven registers), and that the read of drain words 0 to
 3 reaches ``m_axis_tdata`` at most six edges later, equally for every bank.
 It prints both latencies for each bank and exits non-zero on any failure.
 
+Checks after layout
+-------------------
+
+These scripts cover what the sign-off command leaves to the project. Each
+writes its figures as ``FIGURE`` lines and a JSON file under ``build/``, and
+exits with 0 on a pass, 1 on a miss and 2 when it cannot run.
+``make signoff`` runs them all after both levels are built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - seen failing on
+   * - ``tests/fourstate/run.sh``
+     - the RTL top from power-up with every register unknown: no control
+       output (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``pready``, ``pslverr``, ``scan_out``) is X or Z after minimum-length
+       resets
+     - the RTL as it was: ``m_axis_tlast`` stayed unknown until the first
+       drain, and now has a reset
+   * - ``tests/scan/run.sh bank|top``
+     - traces every chain through the netlist (breaks, stray flops, scan
+       enable, clocks, bank order, no chain ending on a synchronizer's first
+       stage) and shifts a pattern through all chains at once in Icarus at
+       gate level
+     - a netlist with one link cut or two neighbouring flops swapped
+       (``tests/scan/mutate.py``)
+   * - ``tests/flat/run.sh``
+     - ``gsu_top`` with the eight banks as netlists and each bank's SPEF by
+       instance path, both modes at both corners
+     - a missing SPEF, a bank left unlinked
+   * - ``tests/budgets/run.sh``
+     - each bank instance's actual arrival and required time at its pins
+       against the bank's budgets, in all eight contexts
+     - a copy of the bank's SDC with one budget tightened
+   * - ``tests/busplan/bus_plan.py``
+     - generates ``doc/bus_plan.rst`` from the routed top and checks every
+       segment of the sixteen buses against the plan
+     - a bit rewired around its delay register, a station moved into the
+       elbow, a missing database (``tests/busplan/selftest.sh``)
+   * - ``tests/layout/figures.py bank|top``
+     - SLVT share, the bank's starting utilization, the L's utilization and
+       the channel widths
+     - a bank moved by 6 um, tightened limits, a missing database
+       (``tests/layout/selftest.sh``)
+
 Not covered
 -----------
 

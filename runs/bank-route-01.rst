@@ -114,6 +114,12 @@ and IR drop (0.31% against the bank's 1.0%). It failed:
   does now.
 - ``record``: runs/signoff.csv had no row for the bank yet.
 
+A second whole run, with the scan chain listed as inserted and the registers
+that synthesis merges listed as retimed, and with ``--record``, gave SIGNOFF
+OPEN: 26 checks passed, ``equiv`` and ``rtl`` among them, and only
+``electrical`` stays open on its two pending rows. Its figures are in
+runs/signoff.csv.
+
 The bank's power on the sustained workload is 34.7 mW, 29.8 mW of it in the
 register files with the estimate of 1.5 mW each. Each macro's share from its
 Liberty view, with its gated clocks (DR-6), is below (mW).

@@ -19,16 +19,17 @@ files with the logic columns between facing pairs and the central band.
 
 ## Status
 
-The design is **not signed off**. The bank is routed to GDS and has had one
-whole `signoff run` (SIGNOFF FAIL, its misses listed in `signoff/pending`).
+The design is **not signed off**. The bank is routed to GDS, and its whole `signoff run`
+gives SIGNOFF OPEN: 26 checks pass and `electrical` is open on the rows in
+`signoff/pending`.
 The top has reached its clock tree on the routed bank's views. Its global
 routing did not converge, because the top ties unused feedthrough inputs
 whose pins lie on the die's outer edge, out of any route's reach (DR-11 in
 the design review). So the top has no routed database, GDS or sign-off run
 yet, and the RTL is not frozen.
 
-Figures come from these commits: the bank's layout and sign-off from
-a83878c (runs/bank-route-01.rst), the top at global placement from e920904
+Figures come from these commits: the bank's layout from 206cd2e and its
+sign-off from 930083f (runs/bank-route-01.rst, runs/signoff.csv), the top at global placement from e920904
 (runs/top-place-02.rst), the top's clock tree from 66f8d34
 (runs/top-route-01.rst), and the testbench, coverage and mutant figures from
 `signoff run` on a83878c.
