@@ -115,8 +115,9 @@ covers it. Runs named ``test=NAME`` are runs of the top-level testbench
        feedthrough inputs there, and the bank's abstract blocks M1 to M6, so
        no route reaches them and the top's global routing overflows.
      - high
-     - A strip of a few microns between the banks and the die's outer edges,
-       in the next top floorplan (not done yet).
+     - A strip of 2.05 um between the banks and the die's outer edges, in
+       the top floorplan. Its first run stopped in detailed placement before
+       routing, so the fix is not yet shown.
      - top global routing (runs/top-route-01.rst)
 
 The following were worked through and found sound: the look-ahead forwarding

@@ -123,3 +123,11 @@ reaches global and detailed routing.
      - 60,866 after two iterations (scratch run)
      - not run
      - not read
+   * - `top-route-01 <top-route-01.rst>`_, edge strip, no bottom row
+     - detailed placement (failed, DPL-0033)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read

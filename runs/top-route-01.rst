@@ -82,3 +82,21 @@ between the banks and the die's outer edges (DR-11).
 Not run on the top in this pass: detailed routing, GDS, the sign-off run,
 flat timing, the port budgets in context, the bus plan on routed data and
 the scan shift simulation.
+
+Rerun with the edge strip: stopped in detailed placement
+--------------------------------------------------------
+
+The rerun with the 2.05 um strip at the outer edges and without the bottom
+row placed globally and stitched its nine chains, and then stopped in
+detailed placement::
+
+    [INFO DPL-0313] Found 0 cells in wrong regions.
+    [INFO DPL-0020] Mirrored 1860 instances
+    [WARNING DPL-0008] Region placement check failed (45).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The 45 cells belong to the launch, input, collection and station fences, and
+those read sit in the top row of their fence. The improver found no cell in
+a wrong region just before the mirroring step. The cause is not found yet. A
+run without the bottom-row removal was started to tell the two changes of
+this rerun apart.

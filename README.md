@@ -25,8 +25,10 @@ gives SIGNOFF OPEN: 26 checks pass and `electrical` is open on the rows in
 The top has reached its clock tree on the routed bank's views. Its global
 routing did not converge, because the top ties unused feedthrough inputs
 whose pins lie on the die's outer edge, out of any route's reach (DR-11 in
-the design review). So the top has no routed database, GDS or sign-off run
-yet, and the RTL is not frozen.
+the design review). The floorplan now keeps a strip at those edges, and its
+first run stopped in detailed placement on a fence check not yet explained
+(runs/top-route-01.rst). So the top has no routed database, GDS or sign-off
+run yet, and the RTL is not frozen.
 
 Figures come from these commits: the bank's layout from 206cd2e and its
 sign-off from 66f8d34 (runs/bank-route-01.rst, runs/signoff.csv), the top at global placement from e920904
