@@ -225,11 +225,13 @@ exits with 0 on a pass, 1 on a miss and 2 when it cannot run.
    * - ``tests/flat/run.sh``
      - ``gsu_top`` with the eight banks as netlists and each bank's SPEF by
        instance path, both modes at both corners
-     - a missing SPEF, a bank left unlinked
+     - a SPEF that leaves the banks' nets unannotated, a bank left unlinked
+       (both exit 2)
    * - ``tests/budgets/run.sh``
      - each bank instance's actual arrival and required time at its pins
        against the bank's budgets, in all eight contexts
-     - a copy of the bank's SDC with one budget tightened
+     - a copy of the bank's SDC with the far budgets tightened (misses at
+       ``u_bank_v3``)
    * - ``tests/busplan/bus_plan.py``
      - generates ``doc/bus_plan.rst`` from the routed top and checks every
        segment of the sixteen buses against the plan
