@@ -32,7 +32,7 @@ run yet, and the RTL is not frozen.
 
 Figures come from these commits: the bank's layout from 206cd2e and its
 sign-off from 66f8d34 (runs/bank-route-01.rst, runs/signoff.csv), the top at global placement from e920904
-(runs/top-place-02.rst), the top's clock tree from 66f8d34
+(runs/top-place-02.rst), the top's clock tree from 65f51b7
 (runs/top-route-01.rst), and the testbench, coverage and mutant figures from
 `signoff run` on a83878c.
 
