@@ -98,5 +98,7 @@ detailed placement::
 The 45 cells belong to the launch, input, collection and station fences, and
 those read sit in the top row of their fence. The improver found no cell in
 a wrong region just before the mirroring step. The cause is not found yet. A
-run without the bottom-row removal was started to tell the two changes of
-this rerun apart.
+run with the strip and with the bottom row kept passed detailed placement
+(``Found 0 cells in wrong regions``) and went on to the clock tree, so the
+row removal is what trips the check. The top keeps its bottom row for now,
+and with it the VSS rail on the die's edge that the grid check will show.

@@ -48,9 +48,6 @@ export TOP_PLAN = $(TOP_WORK)/plan/$(FLOW_VARIANT)
 -include $(TOP_PLAN)/plan.mk
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/top/macros.tcl
-# The bottom row's VSS rail would lie on the die's edge, off the grid, as in
-# the bank.
-export PRE_TAPCELL_TCL = $(TOP_ROOT)/flow/scripts/bank_rows.tcl
 export TOP_ROW_HALO = 1.08
 export MACRO_PLACE_HALO = $(TOP_ROW_HALO) $(TOP_ROW_HALO)
 export MACRO_ROWS_HALO_X = $(TOP_ROW_HALO)
