@@ -102,3 +102,15 @@ run with the strip and with the bottom row kept passed detailed placement
 (``Found 0 cells in wrong regions``) and went on to the clock tree, so the
 row removal is what trips the check. The top keeps its bottom row for now,
 and with it the VSS rail on the die's edge that the grid check will show.
+
+That run reached global routing. A scratch run of its clock-tree database
+(two iterations) read 27,051 of overflow against 60,866 before the strip,
+and the hot spot along the west arm's outer edge is gone::
+
+    M2              772166        154533           20.01%             6 /  0 / 4522
+    M3              950524        273825           28.81%             1 /  8 / 15939
+
+What remains lies at the elbow's left edge (x = 0 to 20, y = 0 to 40, beside
+the clock, reset and scan pins) and at the foot of the west spine next to the
+gradient pins (x = 100 to 180, y = 80 to 200). The flow's own global routing
+was still in its extra iterations (14 of 30) when this record was written.

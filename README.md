@@ -25,8 +25,9 @@ gives SIGNOFF OPEN: 26 checks pass and `electrical` is open on the rows in
 The top has reached its clock tree on the routed bank's views. Its global
 routing did not converge, because the top ties unused feedthrough inputs
 whose pins lie on the die's outer edge, out of any route's reach (DR-11 in
-the design review). The floorplan now keeps a strip at those edges, and its
-first run stopped in detailed placement on a fence check not yet explained
+the design review). The floorplan now keeps a strip at those edges. With it
+the top passed placement and its clock tree, and global routing's overflow
+halved, but routing still did not finish within this pass
 (runs/top-route-01.rst). So the top has no routed database, GDS or sign-off
 run yet, and the RTL is not frozen.
 
