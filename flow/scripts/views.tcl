@@ -87,6 +87,35 @@ if {$stage >= 4} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
+
+# insertion delay
+# write_timing_model gives the clock pin the earliest and latest arrival of
+# any sink inside, and the latest is a register file's clock, behind its
+# clock gate (384 ps at the slow corner, 120 ps for the earliest register).
+# The tree builder at the top balances the pin against that, so the bank's
+# registers came 250 ps ahead of the top's and every bus into the top needed
+# a chain of hold buffers. The bank's port budgets count from its
+# registers' mean arrival (at_mean_arrival in the SDC), so that mean is the
+# insertion delay the top must see: both clock-tree-path arcs take it.
+if {$stage >= 4} {
+    set mean [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]
+    if {$mean <= 0.0} {
+        error "views.tcl: no mean clock arrival for $name at $corner"
+    }
+    set lib_file $views/${name}_$corner.lib
+    set in [open $lib_file]
+    set text [read $in]
+    close $in
+    set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.e]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.e]+("\);)}
+    set count [regsub -all $pattern $text "\\1[format %.5f $mean]\\2[format %.5f $mean]\\3" text]
+    if {$count != 2} {
+        error "views.tcl: found $count clock-tree-path arcs in $lib_file, expected 2"
+    }
+    set out [open $lib_file w]
+    puts -nonewline $out $text
+    close $out
+    puts [format "views: %s %s insertion delay set to the registers' mean arrival, %.1f" $name $corner $mean]
+}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }

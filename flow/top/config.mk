@@ -73,6 +73,8 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # Repair puts buffers on long nets over the banks; the legalizer needs the
 # reach to carry them to a channel (see dpl_reach.tcl).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {160 80}
+# Cells that repair put inside a fence join it before legalization.
+export PRE_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/top/dpl_reach.tcl
 
 # clock tree
 # As in the bank, the SDC is read again after the tree, since the ports'
@@ -88,6 +90,8 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/top/drt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # final

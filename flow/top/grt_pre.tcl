@@ -1,2 +1,21 @@
 # Before global routing
 source $::env(TOP_ROOT)/flow/top/dpl_reach.tcl
+
+# Routing layers
+# The global router closes a layer over a hardened block when the block
+# obstructs the layer below it and no routing layer lies above it. With M7
+# the last layer, M7 over every bank had no capacity: a probe of the
+# clock-tree database found no M7 guide over u_bank_v0, and the west arm's
+# buses, which the floorplan runs over the banks on M7, all crowded into
+# the spine (27,051 overflow after two iterations; 10,275 with M7 open).
+# M8 therefore joins the global router's range with no capacity, so that no
+# guide uses it and M7 stays open over the banks. Detailed routing keeps to
+# MAX_ROUTING_LAYER (M7), and grt_post.tcl fails the run if a guide lies on
+# M8.
+set top_layer $::env(MAX_ROUTING_LAYER)
+if {$top_layer ne "M7"} {
+    error "grt_pre.tcl: written for M7 as the last routing layer, not $top_layer"
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 0.25
+set_global_routing_layer_adjustment M8 1.0

@@ -188,6 +188,33 @@ foreach pair [lsort -integer -index 0 $pairs] {
     lappend members($chain) $flop
 }
 
+# output gates
+# In func the last flop of a bank's chain has no reset, so scan_out would be
+# unknown after reset (four-state simulation of the placed top). Each
+# scan_out port is driven through an AND with scan_en, which holds it low
+# outside shift as the RTL's tied output is.
+proc gate_output {block port net} {
+    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        error "scan_chains: no AND2x2_ASAP7_75t_L"
+    }
+    set enable [port_net $block scan_en]
+    set name [string map {[ _ ] _} [$port getName]]
+    set gate [odb::dbInst_create $block $master ${name}_gate]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable
+    set out [odb::dbNet_create $block ${name}_gated]
+    [$gate findITerm Y] connect $out
+    $port connect $out
+    # beside the pin, inside the die; legalization finds it a site
+    lassign [pin_center $port] x y
+    set die [$block getDieArea]
+    set x [expr {min(max($x, [$die xMin] + 2000), [$die xMax] - 2000)}]
+    set y [expr {min(max($y, [$die yMin] + 2000), [$die yMax] - 2000)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+
 # stitching
 proc stitch {block flops first_net} {
     set previous $first_net
@@ -222,7 +249,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set out_net [odb::dbNet_create $block "scan_out_$chain"]
         $bank_out connect $out_net
     }
-    $out_port connect $out_net
+    gate_output $block $out_port $out_net
     puts "scan_chains: chain $chain, [llength $order] flops then [lindex $banks $chain]"
 }
 
@@ -236,7 +263,7 @@ if {[string match *_sync/stage1* [[lindex $order end] getName]]} {
 }
 set last [stitch $block $order [port_net $block "scan_in\[8\]"]]
 untie $out_port
-$out_port connect $last
+gate_output $block $out_port $last
 puts "scan_chains: chain 8, [llength $order] flops, ends on [[lindex $order end] getName]"
 
 # supplies of any new cells

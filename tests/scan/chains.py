@@ -8,6 +8,7 @@ INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_(R|L|SL)$")
 STORAGE = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
+AND2 = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
 
 
 def bit_index(bit):
@@ -65,6 +66,7 @@ class Chain:
         self.parity = 0
         self.clocks = set()
         self.problems = []
+        self.gated = False
 
     @property
     def length(self):
@@ -196,6 +198,17 @@ class Block:
             self.chains.append(chain)
             end = view.trace(out_bit)
             parity = end.inversions
+            # An AND with scan_en may hold the output low outside shift;
+            # the chain goes on through its other input.
+            if end.kind == "pin" and AND2.match(end.instance.master) and end.pin == "Y":
+                inputs = [end.instance.pins.get(pin, []) for pin in ("A", "B")]
+                ends = [view.trace(bits[0]) if len(bits) == 1 else None for bits in inputs]
+                enable = [e is not None and e.kind == "port" and e.name == "scan_en"
+                          and e.inversions % 2 == 0 for e in ends]
+                if enable.count(True) == 1 and ends[enable.index(False)] is not None:
+                    chain.gated = True
+                    end = ends[enable.index(False)]
+                    parity += end.inversions
             links = []
             while True:
                 if end.kind == "port" and end.name in scan_ins:

@@ -266,7 +266,7 @@ def main():
         verdict = "pass" if not problems else "FAIL"
         print(f"chain {chain.index}: {chain.scan_in or '?'} to {chain.scan_out}, {chain.length} flops, "
               f"{polarity(chain.parity)}, {'/'.join(sorted(chain.clocks)) or 'no clock'}, "
-              f"last {chain.last_flop()}; {simulated}; {verdict}")
+              f"last {chain.last_flop()}{', gated by scan_en' if chain.gated else ''}; {simulated}; {verdict}")
         for problem in problems:
             print(f"    {problem}")
         results.append({
@@ -277,6 +277,7 @@ def main():
             "inverting": bool(chain.parity),
             "clocks": sorted(chain.clocks),
             "last_flop": chain.last_flop(),
+            "gated": chain.gated,
             "links": [element.name for element in chain.elements if element.block is not None],
             "simulated": [{"delay": delay, "inverting": inverted} for delay, inverted in found],
             "problems": problems,
