@@ -76,11 +76,20 @@ set near_inputs [concat [slot_ports ft_sc_in 1 $word] [slot_ports ft_sc_in 3 $wo
 set_input_delay {*}$outside -max $near_input $near_inputs
 set_input_delay {*}$outside -min 0 $near_inputs
 
-# own drain word, stations and scan, through one bank before the capture
-set far_outputs [concat [get_ports {dr_out[*]}] [get_ports scan_out] \
+# own drain word and stations, through one bank before the capture
+set far_outputs [concat [get_ports {dr_out[*]}] \
     [slot_ports ft_sc_out 2 $word] [slot_ports ft_dr_out 2 33]]
 set_output_delay {*}$outside -max $far_output $far_outputs
 set_output_delay {*}$outside -min 0 $far_outputs
+
+# scan_out
+# In func the top holds scan_out low and the port keeps the far budget. In
+# shift it runs across the L to the top's scan_out pin, where the tester
+# takes 3,000 ps of the 10,000 ps cycle: the way out gets that and 1,000 ps
+# for up to 800 um of buffered wire at the top.
+set scan_out_delay [dict get [list func $far_output shift [expr {3000 + 1000}]] $mode]
+set_output_delay {*}$outside -max $scan_out_delay [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # feedthrough slots 1 and 3, straight to the capture
 set near_outputs [concat [slot_ports ft_sc_out 1 $word] [slot_ports ft_sc_out 3 $word] \

@@ -28,7 +28,7 @@ BANK_SYNTH_INPUTS = $(sort $(wildcard $(addprefix $(BANK_HOME)/rtl/,gsu_bank.v g
 	$(BANK_HOME)/flow/bank/config.mk $(BANK_HOME)/constraints/gsu_bank.sdc
 BANK_FLOORPLAN_INPUTS = $(addprefix $(BANK_HOME)/flow/scripts/,bank_floorplan.tcl \
 	bank_scan.tcl bank_macros.tcl bank_rows.tcl bank_pdn.tcl bank_pins.tcl bank_fastroute.tcl)
-BANK_PLACE_INPUTS = $(addprefix $(BANK_HOME)/flow/scripts/,bank_scan_chain.tcl)
+BANK_PLACE_INPUTS = $(addprefix $(BANK_HOME)/flow/scripts/,bank_scan_chain.tcl bank_ft_buffers.tcl)
 BANK_BACKEND_INPUTS = $(BANK_HOME)/flow/bank/backend.mk \
 	$(addprefix $(BANK_HOME)/flow/scripts/,bank_cts_pre.tcl bank_cts_post.tcl cts_repair.tcl bank_grt_pre.tcl)
 BANK_LATER = $(foreach stage,4 5 6,'$(BANK_RESULTS)/$(stage)_*')

@@ -64,6 +64,7 @@ export FASTROUTE_TCL = $(BANK_ROOT)/flow/scripts/bank_fastroute.tcl
 # placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(BANK_ROOT)/flow/scripts/bank_scan_chain.tcl
+export PRE_RESIZE_TCL = $(BANK_ROOT)/flow/scripts/bank_ft_buffers.tcl
 
 # repair
 # Routing took 22 ps from the weight product's paths that global routing

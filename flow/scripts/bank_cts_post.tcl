@@ -23,8 +23,19 @@ if {![llength $leaves]} {
     error "bank_cts_post: no register leaves in the tree"
 }
 
+# Each gate drives one register file's clock pin, 25 fF at 2 to 3 um. An
+# ICGx1 gave it up to 0.528 ns of slew at SS, against the limit of 0.32,
+# and ICG cells are on the don't-use list, where repair leaves them; the
+# gate becomes an ICGx4 (four times the drive) here.
+set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+if {$strong eq "NULL"} {
+    error "bank_cts_post: no ICGx4_ASAP7_75t_R"
+}
 foreach name $::bank_clock_gates {
     set gate [$block findInst $name]
+    if {![$gate swapMaster $strong]} {
+        error "bank_cts_post: $name could not become [$strong getName]"
+    }
     lassign [$gate getLocation] x y
     set best ""
     foreach leaf $leaves {
