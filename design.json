@@ -54,7 +54,9 @@
     "files": [
       "tb/gsu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

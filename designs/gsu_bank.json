@@ -43,7 +43,8 @@
       "tb/gsu_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tb"
     ],
     "data": [
       "tests/cases"

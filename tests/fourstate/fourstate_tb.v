@@ -57,47 +57,10 @@ module fourstate_tb;
     localparam real    SETTLE_NS = 40.0;
     localparam integer CHECK_PCLKS_DEFAULT = 3000;
 
-    reg          clk = 1'b0;
-    reg          pclk = 1'b0;
-    reg          rst_n = 1'b0;
-    reg          presetn = 1'b0;
-    reg          checking = 1'b0;
-    wire         s_axis_tready;
-    wire         m_axis_tvalid;
-    wire [255:0] m_axis_tdata;
-    wire         m_axis_tlast;
-    wire [31:0]  prdata;
-    wire         pready;
-    wire         pslverr;
-    wire [8:0]   scan_out;
-    integer      check_pclks;
+    `include "gsu_tb_common.svh"
 
-    // inputs idle
-    gsu_top dut (
-        .clk(clk),
-        .rst_n(rst_n),
-        .s_axis_tvalid(1'b0),
-        .s_axis_tdata(128'd0),
-        .s_axis_tlast(1'b0),
-        .s_axis_tready(s_axis_tready),
-        .m_axis_tvalid(m_axis_tvalid),
-        .m_axis_tdata(m_axis_tdata),
-        .m_axis_tlast(m_axis_tlast),
-        .m_axis_tready(1'b1),
-        .pclk(pclk),
-        .presetn(presetn),
-        .psel(1'b0),
-        .penable(1'b0),
-        .pwrite(1'b0),
-        .paddr(12'd0),
-        .pwdata(32'd0),
-        .prdata(prdata),
-        .pready(pready),
-        .pslverr(pslverr),
-        .scan_en(1'b0),
-        .scan_in(9'd0),
-        .scan_out(scan_out)
-    );
+    reg          checking = 1'b0;
+    integer      check_pclks;
 
     // clocks, pclk at a phase unrelated to clk
     always #0.588 clk = ~clk;

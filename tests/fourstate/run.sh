@@ -37,7 +37,7 @@ mkdir -p "$out"
 rm -f "$out/result.json" "$out/sim.log"
 
 # sources
-options=(-g2012 -s fourstate_tb -o "$out/fourstate.vvp")
+options=(-g2012 -I "$root/tb" -s fourstate_tb -o "$out/fourstate.vvp")
 sources=("$here/fourstate_tb.v" "$root/sim/fakeregfile_128x64.v")
 if [[ $mode == rtl ]]; then
     rtl=$(cd "${1:-$root/rtl}" 2>/dev/null && pwd) || cannot "no RTL folder ${1:-}"

@@ -7,52 +7,7 @@ module gsu_latency_tb;
     localparam int WORDS = 4;
     localparam real SKEW = 0.05;
 
-    reg          clk = 1'b0;
-    reg          pclk = 1'b0;
-    reg          rst_n = 1'b0;
-    reg          presetn = 1'b0;
-    reg          s_axis_tvalid = 1'b0;
-    reg  [127:0] s_axis_tdata = '0;
-    reg          s_axis_tlast = 1'b0;
-    wire         s_axis_tready;
-    wire         m_axis_tvalid;
-    wire [255:0] m_axis_tdata;
-    wire         m_axis_tlast;
-    reg          psel = 1'b0;
-    reg          penable = 1'b0;
-    reg          pwrite = 1'b0;
-    reg  [11:0]  paddr = '0;
-    reg  [31:0]  pwdata = '0;
-    wire [31:0]  prdata;
-    wire         pready;
-    wire         pslverr;
-    wire [8:0]   scan_out;
-
-    gsu_top dut (
-        .clk(clk),
-        .rst_n(rst_n),
-        .s_axis_tvalid(s_axis_tvalid),
-        .s_axis_tdata(s_axis_tdata),
-        .s_axis_tlast(s_axis_tlast),
-        .s_axis_tready(s_axis_tready),
-        .m_axis_tvalid(m_axis_tvalid),
-        .m_axis_tdata(m_axis_tdata),
-        .m_axis_tlast(m_axis_tlast),
-        .m_axis_tready(1'b1),
-        .pclk(pclk),
-        .presetn(presetn),
-        .psel(psel),
-        .penable(penable),
-        .pwrite(pwrite),
-        .paddr(paddr),
-        .pwdata(pwdata),
-        .prdata(prdata),
-        .pready(pready),
-        .pslverr(pslverr),
-        .scan_en(1'b0),
-        .scan_in(9'd0),
-        .scan_out(scan_out)
-    );
+    `include "gsu_tb_common.svh"
 
     always #0.588 clk = ~clk;
 

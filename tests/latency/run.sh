@@ -18,7 +18,7 @@ mkdir -p "$out"
 rm -f "$out/latency.vvp" "$out/latency.log"
 
 # The kit model's edge paths draw "sorry" notes from Icarus, which we filter.
-if ! iverilog -g2012 -I rtl -s gsu_latency_tb -o "$out/latency.vvp" \
+if ! iverilog -g2012 -I rtl -I tb -s gsu_latency_tb -o "$out/latency.vvp" \
         tests/latency/gsu_latency_tb.sv rtl/*.v sim/fakeregfile_128x64.v "$cells" \
         > "$out/compile.log" 2>&1; then
     cat "$out/compile.log" >&2

@@ -10,21 +10,11 @@ module config_tb;
     // the bench drives and samples this long after an edge
     localparam integer SKEW = 100;
 
-    // clocks and resets
-    reg pclk = 1'b0;
-    reg clk = 1'b0;
-    reg presetn = 1'b0;
+    // clocks, resets and APB
+    `define GSU_TB_APB_ONLY
+    `include "gsu_tb_common.svh"
+    `undef GSU_TB_APB_ONLY
     reg core_rst_n = 1'b0;
-
-    // APB
-    reg         psel = 1'b0;
-    reg         penable = 1'b0;
-    reg         pwrite = 1'b0;
-    reg  [11:0] paddr = 12'd0;
-    reg  [31:0] pwdata = 32'd0;
-    wire [31:0] prdata;
-    wire        pready;
-    wire        pslverr;
 
     // core side
     wire        cfg_valid;
@@ -47,35 +37,7 @@ module config_tb;
     wire [31:0] count_merges = cycle + 32'h1234_5678;
     wire [31:0] count_drains = cycle ^ 32'hA5A5_A5A5;
 
-    gsu_config dut (
-        .pclk(pclk),
-        .presetn(presetn),
-        .psel(psel),
-        .penable(penable),
-        .pwrite(pwrite),
-        .paddr(paddr),
-        .pwdata(pwdata),
-        .prdata(prdata),
-        .pready(pready),
-        .pslverr(pslverr),
-        .clk(clk),
-        .core_rst_n(core_rst_n),
-        .cfg_valid(cfg_valid),
-        .cfg_group(cfg_group),
-        .cfg_scale(cfg_scale),
-        .cfg_enable(cfg_enable),
-        .cfg_take(cfg_take),
-        .clear_valid(clear_valid),
-        .clear_take(clear_take),
-        .core_configured(core_configured),
-        .batch_open(batch_open),
-        .draining(draining),
-        .discarding(discarding),
-        .count_records(count_records),
-        .count_dropped(count_dropped),
-        .count_merges(count_merges),
-        .count_drains(count_drains)
-    );
+    gsu_config dut (.*);
 
     integer errors = 0;
     integer seed = 1;
@@ -332,16 +294,6 @@ module config_tb;
     // ------------------------------------------------------------------
     // Expected register state
     // ------------------------------------------------------------------
-
-    localparam [11:0] ADDR_ID = 12'h000;
-    localparam [11:0] ADDR_CTRL = 12'h004;
-    localparam [11:0] ADDR_STATUS = 12'h008;
-    localparam [11:0] ADDR_GROUP = 12'h00C;
-    localparam [11:0] ADDR_SCALE0 = 12'h010;
-    localparam [11:0] ADDR_RECORDS = 12'h020;
-    localparam [11:0] ADDR_DROPPED = 12'h024;
-    localparam [11:0] ADDR_MERGES = 12'h028;
-    localparam [11:0] ADDR_DRAINS = 12'h02C;
 
     reg         exp_enable = 1'b0;
     reg  [1:0]  exp_group = 2'd0;

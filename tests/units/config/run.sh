@@ -26,13 +26,13 @@ mkdir -p "$out"
 
 # builds
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --build-jobs 4 \
-        -Mdir "$out/verilator" --top-module config_tb -I"$rtl" "${sources[@]}" -o config_tb \
+        -Mdir "$out/verilator" --top-module config_tb -I"$rtl" -I"$root/tb" "${sources[@]}" -o config_tb \
         > "$out/verilator_build.log" 2>&1; then
     echo "run: Verilator build failed, see $out/verilator_build.log" >&2
     exit 1
 fi
 
-if ! iverilog -g2012 -o "$out/config_tb.vvp" -I"$rtl" "${sources[@]}" > "$out/icarus_build.log" 2>&1; then
+if ! iverilog -g2012 -o "$out/config_tb.vvp" -I"$rtl" -I"$root/tb" "${sources[@]}" > "$out/icarus_build.log" 2>&1; then
     echo "run: Icarus build failed, see $out/icarus_build.log" >&2
     exit 1
 fi

@@ -10,77 +10,28 @@ module gsu_top_smoke_tb;
     localparam WORD    = 74 + IDX;
     localparam DEPTH   = 13;
 
-    // ports
-    reg          clk = 1'b0;
-    reg          rst_n = 1'b0;
-    reg          s_axis_tvalid = 1'b0;
-    wire         s_axis_tready;
-    reg  [127:0] s_axis_tdata = 128'd0;
-    reg          s_axis_tlast = 1'b0;
-    wire         m_axis_tvalid;
-    reg          m_axis_tready = 1'b1;
-    wire [255:0] m_axis_tdata;
-    wire         m_axis_tlast;
-    reg          pclk = 1'b0;
-    reg          presetn = 1'b0;
-    reg          psel = 1'b0;
-    reg          penable = 1'b0;
-    reg          pwrite = 1'b0;
-    reg  [11:0]  paddr = 12'd0;
-    reg  [31:0]  pwdata = 32'd0;
-    wire [31:0]  prdata;
-    wire         pready;
-    wire         pslverr;
-    reg          scan_en = 1'b0;
-    reg  [8:0]   scan_in = 9'd0;
-    wire [8:0]   scan_out;
+    `include "gsu_tb_common.svh"
 
     always #588 clk = ~clk;
     always #5000 pclk = ~pclk;
 
-    gsu_top u_dut (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .s_axis_tvalid(s_axis_tvalid),
-        .s_axis_tready(s_axis_tready),
-        .s_axis_tdata (s_axis_tdata),
-        .s_axis_tlast (s_axis_tlast),
-        .m_axis_tvalid(m_axis_tvalid),
-        .m_axis_tready(m_axis_tready),
-        .m_axis_tdata (m_axis_tdata),
-        .m_axis_tlast (m_axis_tlast),
-        .pclk         (pclk),
-        .presetn      (presetn),
-        .psel         (psel),
-        .penable      (penable),
-        .pwrite       (pwrite),
-        .paddr        (paddr),
-        .pwdata       (pwdata),
-        .prdata       (prdata),
-        .pready       (pready),
-        .pslverr      (pslverr),
-        .scan_en      (scan_en),
-        .scan_in      (scan_in),
-        .scan_out     (scan_out)
-    );
-
     // bank buses
     wire [WORD-1:0] bank_bus [0:7];
 
-    assign bank_bus[0] = u_dut.u_bank_h0.sc_in;
-    assign bank_bus[1] = u_dut.u_bank_h1.sc_in;
-    assign bank_bus[2] = u_dut.u_bank_h2.sc_in;
-    assign bank_bus[3] = u_dut.u_bank_h3.sc_in;
-    assign bank_bus[4] = u_dut.u_bank_v0.sc_in;
-    assign bank_bus[5] = u_dut.u_bank_v1.sc_in;
-    assign bank_bus[6] = u_dut.u_bank_v2.sc_in;
-    assign bank_bus[7] = u_dut.u_bank_v3.sc_in;
+    assign bank_bus[0] = dut.u_bank_h0.sc_in;
+    assign bank_bus[1] = dut.u_bank_h1.sc_in;
+    assign bank_bus[2] = dut.u_bank_h2.sc_in;
+    assign bank_bus[3] = dut.u_bank_h3.sc_in;
+    assign bank_bus[4] = dut.u_bank_v0.sc_in;
+    assign bank_bus[5] = dut.u_bank_v1.sc_in;
+    assign bank_bus[6] = dut.u_bank_v2.sc_in;
+    assign bank_bus[7] = dut.u_bank_v3.sc_in;
 
 `ifndef REAL_BANK
-    wire [7:0] bank_input_valid = {u_dut.u_bank_v3.in_word[0], u_dut.u_bank_v2.in_word[0],
-                                   u_dut.u_bank_v1.in_word[0], u_dut.u_bank_v0.in_word[0],
-                                   u_dut.u_bank_h3.in_word[0], u_dut.u_bank_h2.in_word[0],
-                                   u_dut.u_bank_h1.in_word[0], u_dut.u_bank_h0.in_word[0]};
+    wire [7:0] bank_input_valid = {dut.u_bank_v3.in_word[0], dut.u_bank_v2.in_word[0],
+                                   dut.u_bank_v1.in_word[0], dut.u_bank_v0.in_word[0],
+                                   dut.u_bank_h3.in_word[0], dut.u_bank_h2.in_word[0],
+                                   dut.u_bank_h1.in_word[0], dut.u_bank_h0.in_word[0]};
     longint input_seen [0:7];
 `endif
 
@@ -328,7 +279,7 @@ module gsu_top_smoke_tb;
         end
 
 `ifndef REAL_BANK
-        if (u_dut.u_bank_h0.sram_read && first_read_edge == 0)
+        if (dut.u_bank_h0.sram_read && first_read_edge == 0)
             first_read_edge = edge_count;
 `endif
 
@@ -364,23 +315,23 @@ module gsu_top_smoke_tb;
         ready_before = s_axis_tready;
 
         // configuration only between batches, at the latest on the edge that ends a drain or clear
-        if (u_dut.u_control.cfg_take && (u_dut.u_control.batch_open || u_dut.u_control.discarding
-                                         || u_dut.u_control.draining && !u_dut.u_control.drain_done && !u_dut.u_control.clear_done
-                                         || s_axis_tvalid && s_axis_tready))
+        if (dut.u_control.cfg_take && (dut.u_control.batch_open || dut.u_control.discarding
+                                       || dut.u_control.draining && !dut.u_control.drain_done && !dut.u_control.clear_done
+                                       || s_axis_tvalid && s_axis_tready))
             fail("configuration taken inside a batch");
-        if (u_dut.u_control.cfg_take)
+        if (dut.u_control.cfg_take)
             cfg_takes++;
 
         // credits and FIFO
-        if (u_dut.u_fifo.level > DEPTH)
+        if (dut.u_fifo.level > DEPTH)
             fail("FIFO overflow");
-        if (u_dut.u_control.in_flight > DEPTH + 1)
+        if (dut.u_control.in_flight > DEPTH + 1)
             fail("credits exceeded");
 
 `ifndef REAL_BANK
-        if (u_dut.u_bank_h0.rule_error || u_dut.u_bank_h1.rule_error || u_dut.u_bank_h2.rule_error
-            || u_dut.u_bank_h3.rule_error || u_dut.u_bank_v0.rule_error || u_dut.u_bank_v1.rule_error
-            || u_dut.u_bank_v2.rule_error || u_dut.u_bank_v3.rule_error)
+        if (dut.u_bank_h0.rule_error || dut.u_bank_h1.rule_error || dut.u_bank_h2.rule_error
+            || dut.u_bank_h3.rule_error || dut.u_bank_v0.rule_error || dut.u_bank_v1.rule_error
+            || dut.u_bank_v2.rule_error || dut.u_bank_v3.rule_error)
             fail("a bank saw an op within 16 cycles of an update");
 `endif
     end
@@ -581,10 +532,10 @@ module gsu_top_smoke_tb;
         // counters
         wait_edges(8);
         $display("counters: records %0d, dropped %0d, merges %0d, drains %0d",
-                 u_dut.u_control.count_records, u_dut.u_control.count_dropped,
-                 u_dut.u_control.count_merges, u_dut.u_control.count_drains);
-        if (u_dut.u_control.count_records != accepted || u_dut.u_control.count_dropped != dropped
-            || u_dut.u_control.count_merges != merges || u_dut.u_control.count_drains != 3)
+                 dut.u_control.count_records, dut.u_control.count_dropped,
+                 dut.u_control.count_merges, dut.u_control.count_drains);
+        if (dut.u_control.count_records != accepted || dut.u_control.count_dropped != dropped
+            || dut.u_control.count_merges != merges || dut.u_control.count_drains != 3)
             fail($sformatf("counters, expected records %0d dropped %0d merges %0d drains 3", accepted, dropped, merges));
 
         // clear inside an open batch, then discard up to tlast
@@ -604,7 +555,7 @@ module gsu_top_smoke_tb;
         clear_model();
         while (clear_ops < ENTRIES / 2)
             @(posedge clk);
-        if (!u_dut.u_control.discarding)
+        if (!dut.u_control.discarding)
             fail("not discarding after a clear in an open batch");
         begin
             longint dropped_before;
@@ -618,7 +569,7 @@ module gsu_top_smoke_tb;
             wait_edges(40);
             if (m_axis_tvalid || drain_ops != drain_ops_before)
                 fail("discarded batch drained");
-            if (dropped - dropped_before != 10 || u_dut.u_control.discarding)
+            if (dropped - dropped_before != 10 || dut.u_control.discarding)
                 fail("discard did not end at tlast");
         end
 
@@ -637,12 +588,12 @@ module gsu_top_smoke_tb;
             fail("clear cut into a drain");
         $display("clear after drain: clear ops after edges %0d to %0d, last beat at %0d", first_clear_op_edge - 1, last_clear_op_edge - 1, last_beat_edge);
         wait_edges(40);
-        if (!s_axis_tready || u_dut.u_control.discarding)
+        if (!s_axis_tready || dut.u_control.discarding)
             fail("input not open after the clear that followed a drain");
 
         wait_edges(8);
-        if (u_dut.u_control.count_records != accepted || u_dut.u_control.count_dropped != dropped
-            || u_dut.u_control.count_merges != merges || u_dut.u_control.count_drains != 4)
+        if (dut.u_control.count_records != accepted || dut.u_control.count_dropped != dropped
+            || dut.u_control.count_merges != merges || dut.u_control.count_drains != 4)
             fail("counters at the end");
 
         // core reset alone in an open batch, the shadow comes back by itself
@@ -683,8 +634,8 @@ module gsu_top_smoke_tb;
             queue_record(make_record(2'($urandom_range(0, 3)), 1'b1), i == 39, 0);
         run_drain("batch 5", 1'b1);
         wait_edges(8);
-        if (u_dut.u_control.count_records != accepted || u_dut.u_control.count_dropped != dropped
-            || u_dut.u_control.count_merges != merges || u_dut.u_control.count_drains != 1)
+        if (dut.u_control.count_records != accepted || dut.u_control.count_dropped != dropped
+            || dut.u_control.count_merges != merges || dut.u_control.count_drains != 1)
             fail("counters after a core reset");
 
         if (errors != 0)

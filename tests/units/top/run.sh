@@ -66,7 +66,7 @@ cd "$work"
 
 timeout 1200 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ps/1ps \
-    -I"$root/rtl" -y "$root/rtl" -y "$root/sim" --top-module gsu_top_smoke_tb -o smoke \
+    -I"$root/rtl" -I"$root/tb" -y "$root/rtl" -y "$root/sim" --top-module gsu_top_smoke_tb -o smoke \
     "${options[@]}" "${sources[@]}" "$here/gsu_top_smoke_tb.sv" >build.log 2>&1 \
     || { tail -40 build.log >&2; fail "build failed, see $work/build.log"; }
 
