@@ -6,25 +6,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local log=build/ci/$name.log
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 20 "$log" | sed 's/^/    /'
-    fi
-}
+source tests/lib/steps.sh
+step_logs=build/ci
 
 # A sign-off run fails with a non-zero exit (FAIL or ERROR); PARTIAL and OPEN
 # exit 0.

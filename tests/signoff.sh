@@ -7,26 +7,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff-all
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local log=$out/$name.log
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s), see $log"
-        tail -n 5 "$log" | sed 's/^/    /'
-    fi
-    grep -h "^FIGURE\|^SIGNOFF" "$log" | sed 's/^/    /'
-}
+source tests/lib/steps.sh
+step_logs=$out
+step_tail=5
+step_grep="^FIGURE\|^SIGNOFF"
 
 # Only SIGNOFF PASS passes; OPEN and PARTIAL exit 0 but are misses here.
 signoff_pass() {

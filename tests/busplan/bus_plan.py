@@ -13,8 +13,10 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "lib"))
 
 import odb  # noqa: E402  (run under openroad -python)
+from flow_db import Unusable, load, read_vars, relative  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
 
 TOP_RESULTS = ROOT / "build/topflow/results/asap7/gsu_top/entries4096"
@@ -28,10 +30,7 @@ ROUTING_LAYERS = [f"M{n}" for n in range(2, 8)]
 THREADS = 4
 BANKS = ["h0", "h1", "h2", "h3", "v0", "v1", "v2", "v3"]
 DRAIN_DATA = 32
-
-
-class Unusable(Exception):
-    pass
+NEEDED_VARS = ["SLOW_LIB_FILES", "SET_RC_TCL", "RCX_RULES"]
 
 
 # plan
@@ -239,13 +238,7 @@ class BankInside:
         self.block = None
         if path is None:
             return
-        database = odb.dbDatabase.create()
-        odb.read_db(database, str(path))
-        chip = database.getChip()
-        if chip is None or chip.getBlock() is None:
-            raise Unusable(f"{path}: no block")
-        self.block = chip.getBlock()
-        self.database = database
+        self.database, self.block = load(path)
 
     def register(self, pin, towards):
         """(name, x, y) in bank units of the register behind an input pin or in front of an output pin."""
@@ -572,31 +565,6 @@ def end_option(hop_bits):
 
 # settings and stage
 
-def read_vars(path):
-    values = {}
-    pattern = re.compile(r'^set env\((\w+)\) "(.*)"$')
-    for line in Path(path).read_text().splitlines():
-        match = pattern.match(line.strip())
-        if match:
-            values[match.group(1)] = match.group(2)
-
-    def expand(text):
-        def one(found):
-            name = found.group(1)
-            if name in values:
-                return expand(values[name])
-            if name in os.environ:
-                return os.environ[name]
-            raise Unusable(f"{path}: $::env({name}) is not set")
-        return re.sub(r"\$::env\((\w+)\)", one, text)
-
-    needed = ["SLOW_LIB_FILES", "SET_RC_TCL", "RCX_RULES"]
-    missing = [name for name in needed if name not in values]
-    if missing:
-        raise Unusable(f"{path}: no {', '.join(missing)}")
-    return {name: expand(values[name]) for name in needed}
-
-
 def find_stage(block):
     routed = 0
     signal = 0
@@ -613,14 +581,6 @@ def find_stage(block):
                  if term.getMTerm().getSigType() == "CLOCK" and is_register(term.getInst().getMaster()))
     return {"routed": routed > signal // 2, "routed_nets": routed, "signal_nets": signal,
             "tree": direct == 0, "direct_clock_sinks": direct}
-
-
-def relative(path):
-    absolute = Path(os.path.abspath(path))
-    try:
-        return str(absolute.relative_to(ROOT))
-    except ValueError:
-        return str(absolute)
 
 
 def commit():
@@ -950,7 +910,7 @@ def run(args):
         raise Unusable(f"bank database {args.bank_db} not found")
     args.work.mkdir(parents=True, exist_ok=True)
 
-    settings = read_vars(args.vars)
+    settings = read_vars(args.vars, NEEDED_VARS)
     liberty = read_bank_liberty(args.bank_lib)
     head, dirty = commit()
 

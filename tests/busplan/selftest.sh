@@ -8,21 +8,8 @@ db=${1:-build/topflow/results/asap7/gsu_top/entries4096/6_final.odb}
 shift $(($# > 0 ? 1 : 0))
 work=build/busplan/selftest
 mkdir -p "$work"
-failed=0
-
-expect() {
-    local want=$1 name=$2
-    shift 2
-    "$@" >"$work/$name.log" 2>&1
-    local got=$?
-    if ((got == want)); then
-        echo "PASS $name exits $got"
-    else
-        echo "FAIL $name exits $got, expected $want (see $work/$name.log)"
-        failed=1
-    fi
-    grep -h "^MISMATCH\|^FIGURE bus_plan_mismatches\|cannot run" "$work/$name.log" | sed 's/^/    /'
-}
+source tests/lib/expect.sh
+expect_grep="^MISMATCH\|^FIGURE bus_plan_mismatches\|cannot run"
 
 plan() {
     openroad -python -no_splash -exit -threads 4 tests/busplan/bus_plan.py --work "$work" "$@"

@@ -2,66 +2,34 @@
 """Floorplan check of gsu_top, run as: openroad -python -exit check_top_floorplan.py DB VARS_TCL"""
 
 import fnmatch
-import os
 import re
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "flow" / "top"))
+sys.path.insert(0, str(ROOT / "tests" / "lib"))
 
 import odb  # noqa: E402  (run under openroad -python)
 import plan as top_plan  # noqa: E402
+from flow_db import Unusable, load, read_vars, rect  # noqa: E402
 
 CHANNEL_MAX_UM = 12.0
 NOTCH_LAYERS = [f"M{n}" for n in range(1, 10)]
 NEEDED_VARS = ["MAX_ROUTING_LAYER", "TECH_LEF", "SC_LEF", "MAKE_TRACKS", "ADDITIONAL_LEFS", "PLACE_SITE"]
 
 
-class Unreadable(Exception):
-    pass
-
-
-def read_vars(path):
-    """The flow's vars.tcl, with $::env(NAME) taken from the file itself or the environment."""
-    values = {}
-    pattern = re.compile(r'^set env\((\w+)\) "(.*)"$')
-    for line in Path(path).read_text().splitlines():
-        match = pattern.match(line.strip())
-        if match:
-            values[match.group(1)] = match.group(2)
-
-    def expand(text):
-        def one(found):
-            name = found.group(1)
-            if name in values:
-                return expand(values[name])
-            if name in os.environ:
-                return os.environ[name]
-            raise Unreadable(f"{path}: $::env({name}) is not set")
-        return re.sub(r"\$::env\((\w+)\)", one, text)
-
-    missing = [name for name in NEEDED_VARS if name not in values]
-    if missing:
-        raise Unreadable(f"{path}: no {', '.join(missing)}")
-    return {name: expand(values[name]) for name in NEEDED_VARS}
-
-
 def bank_lef(lefs):
     for lef in lefs.split():
         if re.search(r"^\s*MACRO\s+gsu_bank\b", Path(lef).read_text(), re.M):
             return lef
-    raise Unreadable("no LEF among ADDITIONAL_LEFS defines gsu_bank")
+    raise Unusable("no LEF among ADDITIONAL_LEFS defines gsu_bank")
 
 
 def inside_notch(box, notch):
     """True when the rectangle overlaps the notch with a positive area."""
     x1, y1, x2, y2 = box
     return x2 > notch[0] and y2 > notch[1] and x1 < notch[2] and y1 < notch[3]
-
-
-def rect(box):
-    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
 def um(value, dbu):
@@ -80,7 +48,7 @@ def wire_boxes(wire):
 
 def check(db_path, vars_path):
     failures = []
-    settings = read_vars(vars_path)
+    settings = read_vars(vars_path, NEEDED_VARS)
 
     # routing layer
     if settings["MAX_ROUTING_LAYER"] != "M7":
@@ -89,17 +57,10 @@ def check(db_path, vars_path):
     plan = top_plan.make_plan(bank_lef(settings["ADDITIONAL_LEFS"]), settings["TECH_LEF"],
                               settings["SC_LEF"], settings["MAKE_TRACKS"], settings["PLACE_SITE"])
 
-    if not Path(db_path).is_file():
-        raise Unreadable(f"{db_path}: no such database")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, str(db_path))
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise Unreadable(f"{db_path}: no block")
-    block = chip.getBlock()
+    _, block = load(db_path)
     dbu = block.getDbUnitsPerMicron()
     if dbu != plan["dbu"]:
-        raise Unreadable(f"database units {dbu}, the plan has {plan['dbu']}")
+        raise Unusable(f"database units {dbu}, the plan has {plan['dbu']}")
 
     die = rect(block.getDieArea())
     if list(die) != plan["die"]:
@@ -228,7 +189,7 @@ def main():
         return 2
     try:
         failures, channels, dbu = check(sys.argv[1], sys.argv[2])
-    except (Unreadable, top_plan.PlanError, OSError) as error:
+    except (Unusable, top_plan.PlanError, OSError) as error:
         print(f"check_top_floorplan: cannot check: {error}")
         return 2
 

@@ -3,13 +3,13 @@
 
 import argparse
 import json
-import os
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tests" / "lib"))
 
-import odb  # noqa: E402  (run under openroad -python)
+from flow_db import Unusable, load, rect, relative  # noqa: E402
 
 BANK_RESULTS = ROOT / "build/bankflow/results/asap7/gsu_bank/entries4096"
 TOP_RESULTS = ROOT / "build/topflow/results/asap7/gsu_top/entries4096"
@@ -23,32 +23,6 @@ WEST_ARM = ["u_bank_v0", "u_bank_v1", "u_bank_v2", "u_bank_v3"]
 LEFT_OUT = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
             "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
 SLVT_SUFFIX = "_ASAP7_75t_SL"
-
-
-class Unusable(Exception):
-    pass
-
-
-def relative(path):
-    absolute = Path(os.path.abspath(path))
-    try:
-        return str(absolute.relative_to(ROOT))
-    except ValueError:
-        return str(absolute)
-
-
-def load(path, design):
-    if not Path(path).is_file():
-        raise Unusable(f"{path}: no such database")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, str(path))
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise Unusable(f"{path}: no block")
-    block = chip.getBlock()
-    if block.getName() != design:
-        raise Unusable(f"{path}: block {block.getName()}, not {design}")
-    return database, block
 
 
 def area(master):
@@ -85,10 +59,6 @@ def cell_census(block):
     return {"cells": cells, "slvt_cells": slvt, "cell_area_um2": cell_area / scale,
             "slvt_area_um2": slvt_area / scale, "macros": macros, "macro_area_um2": macro_area / scale,
             "left_out": left_out}
-
-
-def rect(box):
-    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
 def find_notch(block, plan_path):

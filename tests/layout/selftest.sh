@@ -8,21 +8,8 @@ top=${1:-build/topflow/results/asap7/gsu_top/entries4096/6_final.odb}
 bank=${2:-build/bankflow/results/asap7/gsu_bank/entries4096/6_final.odb}
 work=build/layout/selftest
 mkdir -p "$work"
-failed=0
-
-expect() {
-    local want=$1 name=$2
-    shift 2
-    "$@" >"$work/$name.log" 2>&1
-    local got=$?
-    if ((got == want)); then
-        echo "PASS $name exits $got"
-    else
-        echo "FAIL $name exits $got, expected $want (see $work/$name.log)"
-        failed=1
-    fi
-    grep -h "^MISS\|cannot run" "$work/$name.log" | sed 's/^/    /'
-}
+source tests/lib/expect.sh
+expect_grep="^MISS\|cannot run"
 
 figures() {
     openroad -python -no_splash -exit tests/layout/figures.py "$@"
