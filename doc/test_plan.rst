@@ -220,8 +220,8 @@ exits with 0 on a pass, 1 on a miss and 2 when it cannot run.
        enable, clocks, bank order, no chain ending on a synchronizer's first
        stage) and shifts a pattern through all chains at once in Icarus at
        gate level
-     - a netlist with one link cut or two neighbouring flops swapped
-       (``tests/scan/mutate.py``)
+     - a netlist with one link cut, two neighbouring flops swapped, or a
+       ``scan_out`` gate's enable tied high (``tests/scan/mutate.py``)
    * - ``tests/flat/run.sh``
      - ``gsu_top`` with the eight banks as netlists and each bank's SPEF by
        instance path, both modes at both corners

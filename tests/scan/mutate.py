@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a netlist with one scan link cut or two neighbouring scan flops swapped, for
-showing that tests/scan/run.sh fails"""
+"""Copy of a netlist with one scan link cut, two neighbouring scan flops swapped or a
+scan_out gate's enable tied high, for showing that tests/scan/run.sh fails"""
 import argparse
 import re
 import sys
@@ -8,6 +8,7 @@ from pathlib import Path
 
 FLOP = re.compile(r"(SDFHx\d+_ASAP7_75t_\w+\s+(\\\S+\s|\S+)\s*\()(.*?)\);", re.S)
 PIN = r"\.{pin}\(([^()]*)\)"
+GATE = re.compile(r"(AND2x\d+_ASAP7_75t_\w+\s+(scan_out\S*gate\s|\\scan_out\S*gate\s)\s*\()(.*?)\);", re.S)
 
 
 def pin(connections, name):
@@ -18,13 +19,25 @@ def pin(connections, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mode", choices=["cut", "swap"])
+    parser.add_argument("mode", choices=["cut", "swap", "gate"])
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--skip", type=int, default=100, help="flops passed over before the change")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
+    if args.mode == "gate":
+        # the first scan_out gate's enable tied high
+        gate = GATE.search(text)
+        if gate is None:
+            print("mutate: no AND2 gate on a scan_out port", file=sys.stderr)
+            return 2
+        connections = re.sub(PIN.format(pin="B"), ".B(1'b1)", gate.group(3))
+        text = text[:gate.start(3)] + connections + text[gate.end(3):]
+        print(f"mutate: B of {gate.group(2).strip()} tied high")
+        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.out).write_text(text)
+        return 0
     flops = list(FLOP.finditer(text))
     if len(flops) <= args.skip + 1:
         print(f"mutate: only {len(flops)} scan flops", file=sys.stderr)
