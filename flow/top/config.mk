@@ -90,6 +90,9 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_pre.tcl
+# Global routing leaves its last few overflows to detailed routing; the
+# hook after it judges what is left (grt_post.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/top/drt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

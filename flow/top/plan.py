@@ -152,16 +152,21 @@ def make_plan(bank_lef, tech_lef, cell_lef, tracks_tcl, site_name="asap7sc7p5t",
     pitch_x = width + channel_x
     pitch_y = height + channel_y
 
+    # The west spine carries all four buses of the west arm down to the
+    # elbow, and at 8.64 um its foot was one track short in every gcell
+    # after global routing. It takes the widest channel the grid allows.
+    spine_x = largest_channel(width, grid_x, limit)
+
     # The west arm's MY banks and the last bank of the south arm turn their
     # east-edge pins to the die's outer edges. A strip of rows on both sides
     # keeps those pins in reach of the cells that tie the unused ones.
     strip = math.ceil(to_dbu(EDGE_STRIP_UM, dbu) / grid_x) * grid_x
-    die = [0, 0, 2 * strip + 5 * width + 4 * channel_x, 5 * height + 4 * channel_y]
-    corner = [strip + pitch_x, pitch_y]
+    die = [0, 0, 2 * strip + 5 * width + 3 * channel_x + spine_x, 5 * height + 4 * channel_y]
+    corner = [strip + width + spine_x, pitch_y]
 
     banks = {}
     for index, name in enumerate(SOUTH_ARM):
-        banks[name] = {"x": strip + (index + 1) * pitch_x, "y": 0, "orient": "R0"}
+        banks[name] = {"x": corner[0] + index * pitch_x, "y": 0, "orient": "R0"}
     for index, name in enumerate(WEST_ARM):
         banks[name] = {"x": strip, "y": (index + 1) * pitch_y, "orient": "MY"}
 
@@ -203,6 +208,7 @@ def make_plan(bank_lef, tech_lef, cell_lef, tracks_tcl, site_name="asap7sc7p5t",
         "vertical_pin_layers": vertical_pins,
         "grid": [grid_x, grid_y],
         "channel": [channel_x, channel_y],
+        "spine": [spine_x, channel_y],
         "die": die,
         "strip": strip,
         "elbow": [0, 0, corner[0], pitch_y],
@@ -232,6 +238,7 @@ def write_tcl(plan, path):
     put("dbu", dbu)
     put("bank", tcl_list(plan["bank"], dbu))
     put("channel", tcl_list(plan["channel"], dbu))
+    put("spine", tcl_list(plan["spine"], dbu))
     put("strip", um(plan["strip"], dbu))
     for key in ("die", "elbow", "notch"):
         put(key, tcl_list(plan[key], dbu))
@@ -280,6 +287,7 @@ def main():
     dbu = plan["dbu"]
     print(f"bank {um(plan['bank'][0], dbu)} x {um(plan['bank'][1], dbu)} um, "
           f"channel {um(plan['channel'][0], dbu)} / {um(plan['channel'][1], dbu)} um, "
+          f"west spine {um(plan['spine'][0], dbu)} um, "
           f"box {um(plan['die'][2], dbu)} x {um(plan['die'][3], dbu)} um")
     if plan["vertical_pin_layers"]:
         print("plan.py: the bank has pins on vertical layers "
