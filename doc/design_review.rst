@@ -116,13 +116,23 @@ covers it. Runs named ``test=NAME`` are runs of the top-level testbench
        no route reaches them and the top's global routing overflows.
      - high
      - A strip of 2.05 um between the banks and the die's outer edges, in
-       the top floorplan. Its first run stopped in detailed placement before
-       routing, so the fix is not yet shown.
-     - top global routing (runs/top-route-01.rst)
+       the top floorplan. The hot spot along the west arm's outer edge is
+       gone from global routing.
+     - top global routing (runs/top-route-01.rst, runs/top-route-02.rst)
+   * - DR-12
+     - The plan runs the west arm's buses over the banks on M7, but with M7
+       the last routing layer the global router closes it over every bank,
+       and the four buses then share the 8.64 um spine. At the spine's foot,
+       where they enter the elbow, each gcell was one track short.
+     - high
+     - M8 joins the global router's range at no capacity, so M7 stays open
+       over the banks, and the west spine takes the widest channel the grid
+       allows under 12 um (11.99 um).
+     - top global routing (runs/top-route-02.rst)
 
 The following were worked through and found sound: the look-ahead forwarding
 for runs of two to four updates and gaps of one to four cycles, masked writes to
 the two halves of one word, the seven scatter registers and the six of the
-drain, the bank pin count against edge tracks, spine and feedthrough capacity,
+drain, the bank pin count against edge tracks, feedthrough capacity,
 far-bank segment lengths of about 260 to 270 um on each side of the station,
 the 868 by 458 um bounding box, and the IR split that adds to 3%.

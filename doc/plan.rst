@@ -157,7 +157,9 @@ logic. The south arm runs right from it with ``u_bank_h0`` to ``u_bank_h3`` in
 one row, all R0. The west arm runs up with ``u_bank_v0`` to ``u_bank_v3``
 stacked, all MY. Each arm has a spine channel of at most 12 um along its inner
 edge. The bounding box is 5W+4c by 5H+4c, about 868 by 458 um with the
-estimate. The notch, x above W+c and y above H+c, belongs to the MLP engine's
+estimate. The built floorplan has c = 8.64 um between banks and a west spine
+of 11.99 um, which carries all four buses of the west arm into the elbow, and
+comes to 807.5 by 423.4 um. The notch, x above W+c and y above H+c, belongs to the MLP engine's
 weight memory and is blocked for cells, wires, power and pins.
 
 .. list-table::
