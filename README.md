@@ -19,23 +19,30 @@ files with the logic columns between facing pairs and the central band.
 
 ## Status
 
-The design is **not signed off**. The bank is routed to GDS, and its whole `signoff run`
-gives SIGNOFF OPEN: 26 checks pass and `electrical` is open on the rows in
-`signoff/pending`.
-The top has reached its clock tree on the routed bank's views. Its global
-routing did not converge, because the top ties unused feedthrough inputs
-whose pins lie on the die's outer edge, out of any route's reach (DR-11 in
-the design review). The floorplan now keeps a strip at those edges. With it
-the top passed placement and its clock tree, and global routing's overflow
-halved, but routing still did not finish within this pass
-(runs/top-route-01.rst). So the top has no routed database, GDS or sign-off
-run yet, and the RTL is not frozen.
+The design is **not signed off**. The bank's second run (buffered
+feedthroughs, ICGx4 clock gates) is routed to GDS with 0 DRC, and its
+`signoff run` gives SIGNOFF FAIL on one output 0.3 ps short of its budget
+(`ft_dr_out[50]` at SS), with `electrical` open on six feedthrough pins up
+to 0.350 ns of slew (limit 0.32) and the unbuffered `scan_out`. A scripted
+ECO stage on the routed bank (`flow/scripts/bank_eco.tcl`) repairs all
+three and is being tried.
+The top's third run, on that bank's views, routed globally with no overflow
+after three fixes (runs/top-route-02.rst, DR-12): M7 kept open over the
+banks, the bank's insertion delay taken as its registers' mean arrival, and
+a west spine of 11.99 um. Its detailed routing is not finished in this
+pass, so the top has no routed database, GDS or sign-off run yet.
 
-Figures come from these commits: the bank's layout from 206cd2e and its
-sign-off from 66f8d34 (runs/bank-route-01.rst, runs/signoff.csv), the top at global placement from e920904
-(runs/top-place-02.rst), the top's clock tree from 65f51b7
-(runs/top-route-01.rst), and the testbench, coverage and mutant figures from
-`signoff run` on a83878c.
+The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
+The runs of this pass called for no RTL change: the scan outputs are gated
+by `scan_en` in the top's netlist, and the bank's fixes are in its flow.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+Figures come from these commits: the bank's first layout from 206cd2e and
+its first sign-off from 66f8d34 (runs/bank-route-01.rst,
+runs/signoff.csv), the bank's second run and sign-off from 71a9d3c, the
+top at global placement from e920904 (runs/top-place-02.rst), the top's
+clock tree and global routing from 3e8d3a0 (runs/top-route-02.rst), and the
+testbench, coverage and mutant figures from `signoff run` on a83878c.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -43,39 +50,40 @@ sign-off from 66f8d34 (runs/bank-route-01.rst, runs/signoff.csv), the top at glo
 | full drain | 4,096 cycles | 4,096 cycles | testbench `test=workload` |
 | input port to every bank's input register | at most 7 cycles, equal | 7 for all eight banks | `tests/latency` |
 | SRAM read to drain port | at most 6 cycles | 6 for all eight banks | `tests/latency` |
-| bank setup and hold slack, extracted, slow and fast corners, both modes | met | +8.6 ps setup (slow), +5.1 ps hold (fast) | bank sign-off, runs/bank-route-01.rst |
+| bank setup and hold slack, extracted, slow and fast corners, both modes | met | second run: -0.3 ps setup (`ft_dr_out[50]`, slow), +6.7 ps hold (fast); first run +8.6, +5.1 | bank sign-off, runs/bank-route-01.rst |
 | top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
-| top setup and hold after the clock tree (flow's estimate) | met | +4.4 ps, +10.0 ps | runs/top-route-01.rst |
+| top setup and hold after the clock tree (flow's estimate) | met | +28.0 ps, +10.0 ps (run 3) | runs/top-route-02.rst |
+| top global routing | no overflow | 0 (run 3) | runs/top-route-02.rst |
 | top timing with extracted parasitics | met | not run (no routed top) | |
 | bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 56.0% routed | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
-| channels between banks | at most 12 um | 8.64 um | `tests/layout/figures.py top` at placement |
+| channels between banks | at most 12 um | 8.64 um, west spine 11.99 um | flow/top/plan.py (run 3) |
 | SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.0% (top, placed) | `tests/layout/figures.py` |
 | cells per bank | about 21,000 | 17,085 routed, without fill and taps | runs/bank-route-01.rst |
 | bank static IR drop | 1.0% | 0.31% | bank sign-off |
 | top static IR drop | 2.0% | not run | |
 | bank DRC, LVS, routing | clean | clean | bank sign-off |
-| bank slew, capacitance, port buffers | met | missed: clock-gate slew 0.528 ns (limit 0.32), 477 feedthrough ports unbuffered | bank sign-off, `signoff/pending` |
+| bank slew, capacitance, port buffers | met | second run: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered; first run: clock-gate slew 0.528 ns, 477 feedthrough ports unbuffered | bank sign-off, `signoff/pending` |
 | port budgets in all eight contexts | met | not run (no routed top) | |
 | bus plan against the routed database | matches | not run (no routed top); 32 segments, 0 mismatches at placement | doc/bus_plan.rst |
-| scan shift through every chain | passes | bank: 1 chain of 1,245 flops passes; top not run | `tests/scan/run.sh` |
-| no control output unknown after reset | 0 unknown | 0 (RTL) | `tests/fourstate/run.sh` |
+| scan shift through every chain | passes | bank: 1 chain of 1,245 flops passes; top after its clock tree: 9 of 9 chains, 16,710 flops; routed top not run | `tests/scan/run.sh` |
+| no control output unknown after reset | 0 unknown | 0 (RTL); 0 (top at global routing, gate level) | `tests/fourstate/run.sh` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% (top); bank passes | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` |
 
 Closed: specification and review table, reference model and Murphi models,
-the RTL, the self-checking testbench (ten runs, all passing on RTL and on the
-bank's synthesized and final netlists), the latency test, the four-state
-reset check, constraints of both modes for both levels, the bank flow to GDS
-with its clock tree, routing and views for the top, and the top flow through
-its clock tree with nine scan chains.
+the RTL (frozen), the self-checking testbench (ten runs, all passing on RTL
+and on the bank's synthesized and final netlists), the latency test, the
+four-state reset check, constraints of both modes for both levels, the bank
+flow to GDS with its clock tree, routing and views for the top, and the top
+flow through global routing with nine scan chains.
 
 Open, each with its reason in `signoff/pending` or in the run records: the
-bank's clock-gate slew and feedthrough buffers (next bank run), the top's
-global routing, its detailed routing, GDS and sign-off run, the elbow's
-bottom supply rail, flat timing across the levels, port budgets in all eight
-contexts, the bus plan on a routed top, the top's scan shift simulation, and
-the RTL freeze, which waits for the top's sign-off run.
+bank's last setup, slew and `scan_out` buffer misses (ECO stage), the top's
+detailed routing, GDS and sign-off run, the elbow's bottom supply rail, flat
+timing across the levels, port budgets in all eight contexts, the bus plan
+on a routed top, and the top's scan shift and four-state runs on its routed
+netlist.
 
 The four-state check found `m_axis_tlast` unknown after reset until the
 first drain; it now has a reset. The testbench catches 28 of 30 mutants over
