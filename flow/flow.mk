@@ -18,7 +18,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)' \
 	$(BANK_FLOW_ARGS)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-check bank-early bank-clean bank-hooks
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-check bank-early bank-clean bank-hooks
 
 # ORFS compares dates, and a fresh checkout has new ones. Each group of
 # stages keeps a digest of its inputs' contents and is removed when it changes.
@@ -60,6 +60,17 @@ bank-route: bank-hooks
 
 bank-final: bank-hooks
 	$(BANK_ORFS) finish
+
+# ECO on the routed bank, not yet part of bank-final (runs/bank-route-01.rst).
+# It starts from the router's own database each time and writes
+# 5_route.odb; `make bank-final` then finishes from it.
+BANK_ECO_DONE = $(BANK_RESULTS)/5_4_eco.done
+
+$(BANK_ECO_DONE): $(BANK_RESULTS)/5_3_fillcell.odb $(BANK_HOME)/flow/scripts/bank_eco.tcl
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_HOME)/flow/scripts/bank_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+bank-eco: $(BANK_ECO_DONE)
 
 bank-check: bank-place
 	$(BANK_ORFS) vars

@@ -212,3 +212,51 @@ Liberty view, with its gated clocks (DR-6), is below (mW).
      - 0.0012
      - 0.129
      - 0.370
+
+Run 5: feedthrough buffers and stronger clock gates
+---------------------------------------------------
+
+Timing-driven global placement removes every buffer, and ORFS's port
+buffering leaves a net that joins two ports alone, so 238 feedthrough nets
+came out bare. ``bank_ft_buffers.tcl`` (before the resizer) now puts a
+BUFx4f at both ends of each, and ``bank_cts_post.tcl`` makes each register
+file's clock gate an ICGx4. The bank SDC gives ``scan_out`` the tester's
+window in shift (4,000 ps out), as the top's chain end needs. The flow
+routed it to 0 DRC with -0.77 ps of setup at its final estimate, and
+``signoff run --record`` gave SIGNOFF FAIL with 25 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 4
+     - run 5
+   * - setup, slow (ps)
+     - +8.6
+     - -0.3 (``u_drain_station/q[17]`` to ``ft_dr_out[50]``)
+   * - hold, fast (ps)
+     - +5.1
+     - +6.7
+   * - slew over 0.32 ns at SS
+     - 113 pins, worst 0.528 ns (clock gates)
+     - 6 pins, worst 0.350 ns (``ft_out_ft_sc_out_21_/A``)
+   * - ports without a buffer
+     - 477
+     - 1 (``scan_out``, stitched after port buffering)
+   * - power (mW)
+     - 34.7
+     - 35.0
+
+An ECO stage on the routed database (``bank_eco.tcl``, ``make bank-eco``)
+buffers ``scan_out``, repairs slew with a 10% margin and setup with 5 ps,
+on extracted parasitics read at each corner. Its first form rerouted only
+the touched nets, and the detailed router left 20 of them open and crashed::
+
+    Error: checkConnectivity break, net drain_valid
+    make: *** [Makefile:839: run] Error 139
+
+Routing the whole bank again instead gave 0 violations and no antenna, but
+the same station output then read -11.4 ps at the flow's estimate (-0.06 ps
+before the ECO). The ECO is therefore not part of ``bank-final`` yet, and
+the bank stays at run 5. The station register's output needs its own fix
+(a stronger driver or a register nearer the east edge) in the next pass.

@@ -145,3 +145,23 @@ with buffered feedthroughs and ICGx4 gates.
      - not reached
      - 1,284
 
+
+Run 3: detailed routing
+-----------------------
+
+Detailed routing went from 11,318 violations after its first pass to 57 in
+its fifth iteration and held there (two minutes an iteration). Most of them
+are shorts at the notch's bottom edge, where the gradient pins on M5 sit on
+the via stack from the rails up to an M7 VDD strap (x = 169.9 to 170.3 um,
+y = 86.4 um)::
+
+    violation type: Short
+        srcs: net:VDD net:s_axis_tdata[85]
+        bbox = (169.9680, 86.1330) - (169.9920, 86.1570) on Layer M5
+
+The wider spine moved the notch's corner by 3.35 um, and the pins, placed
+on every second track from the corner, now land on the strap at 170.1 um.
+No route can move a pin, so the run was stopped and started again with
+detailed routing capped at eight iterations
+(``DETAILED_ROUTE_END_ITERATION``). The next floorplan must leave out pin
+tracks under the M7 straps near the corner.

@@ -96,6 +96,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/top/drt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Detailed routing reached 57 violations in its fifth iteration and kept
+# them: shorts between gradient pins and the power grid's vias at the
+# notch's edge, which no route can move (runs/top-route-02.rst). Later
+# iterations take two minutes each, so it stops at the eighth.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # final
 # M8 and M9 carry only the power mesh, and the platform gives them no

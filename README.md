@@ -24,13 +24,15 @@ feedthroughs, ICGx4 clock gates) is routed to GDS with 0 DRC, and its
 `signoff run` gives SIGNOFF FAIL on one output 0.3 ps short of its budget
 (`ft_dr_out[50]` at SS), with `electrical` open on six feedthrough pins up
 to 0.350 ns of slew (limit 0.32) and the unbuffered `scan_out`. A scripted
-ECO stage on the routed bank (`flow/scripts/bank_eco.tcl`) repairs all
-three and is being tried.
+ECO stage on the routed bank (`make bank-eco`) repairs the slew and the
+buffer with 0 DRC, but its full reroute cost the station output 11 ps, so it
+is not yet part of `make bank-final` (runs/bank-route-01.rst, run 5).
 The top's third run, on that bank's views, routed globally with no overflow
 after three fixes (runs/top-route-02.rst, DR-12): M7 kept open over the
 banks, the bank's insertion delay taken as its registers' mean arrival, and
-a west spine of 11.99 um. Its detailed routing is not finished in this
-pass, so the top has no routed database, GDS or sign-off run yet.
+a west spine of 11.99 um. Its detailed routing held at 57 violations,
+most of them gradient pins that sit on a power strap's vias at the notch's
+edge, and runs again capped at eight iterations.
 
 The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
 The runs of this pass called for no RTL change: the scan outputs are gated
