@@ -131,3 +131,35 @@ reaches global and detailed routing.
      - not run
      - not run
      - not read
+   * - `top-route-01 <top-route-01.rst>`_, edge strip, bottom row kept
+     - global routing (stopped, overflow)
+     - +4.4 (tree)
+     - not read
+     - +10.0 (tree)
+     - 27,051 after two iterations (scratch run)
+     - not run
+     - not read
+   * - `bank-route-01 <bank-route-01.rst>`_, run 5, feedthrough buffers, ICGx4
+     - GDS, sign-off
+     - -0.3 (sign-off)
+     - -0.3
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 2,136 (cells)
+   * - `top-route-02 <top-route-02.rst>`_, run 2, M7 open, mean insertion delay, fence members
+     - global routing (failed, GRT-0116)
+     - +5.5 (tree)
+     - not read
+     - +10.0 (tree)
+     - 216
+     - not run
+     - not read
+   * - `top-route-02 <top-route-02.rst>`_, run 3, 11.99 um west spine
+     - detailed routing (stopped at 57 violations)
+     - +28.0 (tree)
+     - not read
+     - +10.0 (tree)
+     - 0
+     - 57
+     - not read
