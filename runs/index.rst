@@ -163,3 +163,11 @@ reaches global and detailed routing.
      - 0
      - 57
      - not read
+   * - `top-route-02 <top-route-02.rst>`_, run 3, detailed routing capped at eight iterations
+     - GDS
+     - +43.2 (flow, extracted)
+     - 0
+     - not read
+     - 0
+     - 23
+     - not read

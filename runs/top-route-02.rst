@@ -165,3 +165,12 @@ No route can move a pin, so the run was stopped and started again with
 detailed routing capped at eight iterations
 (``DETAILED_ROUTE_END_ITERATION``). The next floorplan must leave out pin
 tracks under the M7 straps near the corner.
+
+With the cap, detailed routing ended at 23 violations after eight
+iterations (1 h 50 min on ten threads, 36 GB at its peak), with no antenna
+violation, and the flow wrote the GDS. Of the 23, 15 are the gradient pins
+on the strap's vias at x = 169.8 to 170.3 um, 5 are M3 spacing to a VSS via
+in the elbow, and 3 lie at ``u_bank_v0``'s east edge. The flow's final
+report reads +43.2 ps setup at the slow corner and TNS 0.
+
+.. image:: gsu_top_final.png
