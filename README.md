@@ -32,7 +32,12 @@ after three fixes (runs/top-route-02.rst, DR-12): M7 kept open over the
 banks, the bank's insertion delay taken as its registers' mean arrival, and
 a west spine of 11.99 um. Its detailed routing held at 57 violations,
 most of them gradient pins that sit on a power strap's vias at the notch's
-edge, and runs again capped at eight iterations.
+edge. Capped at eight iterations, it reached GDS with 23 violations
+(runs/top-route-02.rst, runs/gsu_top_final.png). On that database
+`signoff run --only slack` reads +63.0 ps setup and -36.3 ps hold (FF); the
+whole sign-off run of the top was not made in this pass. The routed top
+passes the scan shift (9 of 9 chains) and four-state checks; flat timing,
+budgets and the bus plan's rewrite are open in `signoff/pending`.
 
 The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
 The runs of this pass called for no RTL change: the scan outputs are gated
@@ -56,20 +61,20 @@ testbench, coverage and mutant figures from `signoff run` on a83878c.
 | top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
 | top setup and hold after the clock tree (flow's estimate) | met | +28.0 ps, +10.0 ps (run 3) | runs/top-route-02.rst |
 | top global routing | no overflow | 0 (run 3) | runs/top-route-02.rst |
-| top timing with extracted parasitics | met | not run (no routed top) | |
+| top timing with extracted parasitics | met | setup +63.0 ps; hold -12.4 ps SS, -36.3 ps FF (5 and 24 endpoints) | `signoff run --only slack` on run 3 |
 | bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 56.0% routed | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
 | channels between banks | at most 12 um | 8.64 um, west spine 11.99 um | flow/top/plan.py (run 3) |
-| SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.0% (top, placed) | `tests/layout/figures.py` |
+| SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.4% (top, routed) | `tests/layout/figures.py` |
 | cells per bank | about 21,000 | 17,085 routed, without fill and taps | runs/bank-route-01.rst |
 | bank static IR drop | 1.0% | 0.31% | bank sign-off |
 | top static IR drop | 2.0% | not run | |
 | bank DRC, LVS, routing | clean | clean | bank sign-off |
 | bank slew, capacitance, port buffers | met | second run: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered; first run: clock-gate slew 0.528 ns, 477 feedthrough ports unbuffered | bank sign-off, `signoff/pending` |
-| port budgets in all eight contexts | met | not run (no routed top) | |
+| port budgets in all eight contexts | met | 39 misses, worst -112.4 ps (v1) | `tests/budgets/run.sh` on run 3 |
 | bus plan against the routed database | matches | not run (no routed top); 32 segments, 0 mismatches at placement | doc/bus_plan.rst |
-| scan shift through every chain | passes | bank: 1 chain of 1,245 flops passes; top after its clock tree: 9 of 9 chains, 16,710 flops; routed top not run | `tests/scan/run.sh` |
-| no control output unknown after reset | 0 unknown | 0 (RTL); 0 (top at global routing, gate level) | `tests/fourstate/run.sh` |
+| scan shift through every chain | passes | bank: 1 chain of 1,245 flops; routed top: 9 of 9 chains pass | `tests/scan/run.sh` |
+| no control output unknown after reset | 0 unknown | 0 (RTL); 0 (routed top, gate level) | `tests/fourstate/run.sh` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% (top); bank passes | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` |
 
