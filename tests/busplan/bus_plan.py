@@ -210,12 +210,27 @@ def wire_layers(net):
     wire = net.getWire()
     if wire is None:
         return layers
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        if not shape.isVia():
-            layers.add(shape.getTechLayer().getName())
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    at_point = False
+    op = decoder.next()
+    while op != odb.dbWireDecoder.END_DECODE:
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                  odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            at_point = False
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if at_point:
+                layers.add(layer.getName())
+            at_point = True
+        elif op in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
+        elif op == odb.dbWireDecoder.RECT:
+            layers.add(layer.getName())
+        op = decoder.next()
     return layers
 
 
