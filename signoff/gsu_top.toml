@@ -23,9 +23,72 @@ model = ["sim/fakeregfile_128x64.v"]
 # scan is stitched by the flow
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank_*/scan_in"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis"
+reason = "scan flops and chains are inserted after synthesis, and each bank's scan_in is rewired to its chain"
+
+# Synthesis replaces the ready register of the gradient stream by three
+# registers of its own (u_control._1965_ to _1967_), which the proof can't
+# pair with the RTL's.
+[[retimed]]
+registers = ["u_control.s_axis_tready"]
+reason = "synthesis splits the ready register"
+
+# The record's top byte is ignored (doc/interface.rst, gradient record format).
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]",
+    "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "bits 127 to 120 of the gradient record are ignored"
+
+# In func the scan pins are tied off outside. The SDC keeps them on the
+# stream's budget (chain 8 on the APB's), only so that every path stays
+# constrained.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]",
+    "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# clock-domain crossings between clk and pclk (doc/interface.rst,
+# configuration transfer)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_config.u_apb_reset_sync.stage1"]
+reason = "APB reset, asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_core_side.cfg_ack", "u_config.u_core_side.clear_ack", "u_config.u_core_side.load_req",
+    "u_config.u_core_side.status_ack", "u_config.u_regs.cfg_req", "u_config.u_regs.clear_req", "u_config.u_regs.status_req"]
+reason = "four-phase request and acknowledge levels of the configuration, clear and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_regs.shadow_group", "u_config.u_regs.shadow_scale", "u_config.u_regs.shadow_enable"]
+to = ["u_config.u_core_side.cfg_group", "u_config.u_core_side.cfg_scale", "u_config.u_core_side.cfg_enable"]
+reason = "the shadow stays frozen from apply until the core's acknowledge, and the core loads it only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_core_side.status_hold"]
+to = ["u_config.u_regs.core_status", "u_config.u_regs.drains", "u_config.u_regs.dropped", "u_config.u_regs.merges",
+    "u_config.u_regs.records"]
+reason = "the core holds the status copy from its capture until the request drops, and the APB side loads it only with the synchronized acknowledge"
 
 # bank partition, views from the bank's newest database
 [[macro]]

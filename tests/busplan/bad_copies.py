@@ -46,6 +46,11 @@ def station(path, out):
         if inst.getName().startswith("u_station_v2/"):
             inst.setLocation(20000, 20000)
             moved += 1
+            # On a routed top the station's wires would no longer reach its pins.
+            for term in inst.getITerms():
+                net = term.getNet()
+                if net is not None and net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
     odb.write_db(database, str(out))
     print(f"bad_copies: {out}: {moved} cells of u_station_v2 moved to (20, 20)")
 

@@ -502,7 +502,7 @@ class Timing:
             self.run(f"read_spef {{{args.spef}}}")
             self.note = f"parasitics from {relative(args.spef)}"
         elif stage["routed"]:
-            spef = args.work / (Path(args.db).stem + ".spef")
+            spef = args.work / (Path(args.db).stem + "_extracted.spef")
             self.run(f"source {{{settings['SET_RC_TCL']}}}")
             self.run("define_process_corner -ext_model_index 0 X")
             self.run(f"extract_parasitics -ext_model_file {{{settings['RCX_RULES']}}}")
