@@ -129,6 +129,24 @@ covers it. Runs named ``test=NAME`` are runs of the top-level testbench
        over the banks, and the west spine takes the widest channel the grid
        allows under 12 um (11.99 um).
      - top global routing (runs/top-route-02.rst)
+   * - DR-13
+     - The top's grid feeds each bank's 35 mW through 1.6 um M8 and M9
+       straps at 25 um and 0.544 um M7 straps. Sign-off's static analysis
+       reads 5.19% of drop on VDD at ``u_bank_h3`` against 2%.
+     - high
+     - Open. Straps on M8 and M9 may be at most 2 um wide, so the next grid
+       adds straps there and cuts from M7 to the banks' M6 pins, with a
+       rerun of the top from its floorplan.
+     - top sign-off ``ir`` (runs/top-route-03.rst)
+   * - DR-14
+     - The elbow's bottom row has its VSS rail on the die's edge, where
+       pdngen puts no via to the straps, and its 209 cells sit off the
+       grid (sign-off ``grid`` and ``lvs``).
+     - high
+     - The top's ECO stage empties the row under a placement blockage and
+       removes its rail. Removing the row itself trips the legalizer's
+       fence check.
+     - top sign-off ``grid`` and ``lvs`` (runs/top-route-03.rst)
 
 The following were worked through and found sound: the look-ahead forwarding
 for runs of two to four updates and gaps of one to four cycles, masked writes to

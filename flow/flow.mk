@@ -61,16 +61,21 @@ bank-route: bank-hooks
 bank-final: bank-hooks
 	$(BANK_ORFS) finish
 
-# ECO on the routed bank, not yet part of bank-final (runs/bank-route-01.rst).
-# It starts from the router's own database each time and writes
-# 5_route.odb; `make bank-final` then finishes from it.
+# ECO on the routed bank (bank_eco.tcl), not yet part of bank-final
+# (runs/bank-route-01.rst). It starts from the router's own database and
+# writes 5_route.odb; `make bank-final` then finishes from it.
 BANK_ECO_DONE = $(BANK_RESULTS)/5_4_eco.done
 
-$(BANK_ECO_DONE): $(BANK_RESULTS)/5_3_fillcell.odb $(BANK_HOME)/flow/scripts/bank_eco.tcl
-	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_HOME)/flow/scripts/bank_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(BANK_ECO_DONE): $(BANK_RESULTS)/5_3_fillcell.odb
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_HOME)/flow/scripts/bank_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_ROUTE_END_ITERATION=64
 	touch $@
 
-bank-eco: $(BANK_ECO_DONE)
+bank-eco: bank-route
+	@$(BANK_HOME)/flow/scripts/stamp.sh $(BANK_RESULTS) eco "" \
+		$(BANK_HOME)/flow/scripts/bank_eco.tcl -- '$(BANK_RESULTS)/5_4_eco.done' \
+		'$(BANK_RESULTS)/5_route.odb' '$(BANK_RESULTS)/6_*'
+	$(MAKE) --no-print-directory $(BANK_ECO_DONE)
 
 bank-check: bank-place
 	$(BANK_ORFS) vars

@@ -35,7 +35,7 @@ TOP_BANK_DB = $(firstword $(wildcard $(foreach stage,$(TOP_BANK_STAGES),$(TOP_BA
 	$(TOP_STANDIN_DB))
 
 .PHONY: bank-abstract top-plan top-synth top-floorplan top-place top-cts top-route \
-	top-final top-check top-report top-sources top-clean
+	top-eco top-final top-check top-report top-sources top-clean
 
 $(TOP_STANDIN_DB): $(TOP_BANK_RESULTS)/1_synth.odb $(TOP_HOME)/flow/top/bank_standin.tcl
 	mkdir -p $(dir $@)
@@ -87,7 +87,7 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) route
 
-top-final: top-route
+top-final: top-eco
 	$(TOP_ORFS) finish
 
 top-check:
@@ -108,3 +108,21 @@ top-sources:
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_OBJECTS) $(TOP_REPORTS) \
 		$(TOP_WORK)/logs/asap7/gsu_top/$(TOP_VARIANT) $(TOP_PLAN_DIR)
+
+# ECO on the routed top
+# Hold on extracted parasitics, gradient pins off the straps, and the nets
+# with a violation routed again (flow/top/eco.tcl). It starts from the
+# router's own database each time and writes 5_route.odb, which the finish
+# stage then reads.
+TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
+
+$(TOP_ECO_DONE): $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+# The ECO runs again when its scripts' contents change, not their dates.
+top-eco: top-route
+	@$(TOP_HOME)/flow/scripts/stamp.sh $(TOP_RESULTS) eco "" \
+		$(addprefix $(TOP_HOME)/flow/top/,eco.tcl pin_clear.tcl dpl_reach.tcl) -- \
+		'$(TOP_RESULTS)/5_4_eco.done' '$(TOP_RESULTS)/5_route.odb' '$(TOP_RESULTS)/6_*'
+	$(MAKE) --no-print-directory $(TOP_ECO_DONE)

@@ -4,7 +4,8 @@
 # chain is stitched after the ports were buffered), six feedthrough and
 # input pins up to 0.350 ns of slew at SS against 0.32, and one station
 # output 0.3 ps short of its budget. Each gets its repair here, on the
-# extracted routed database, and the bank is routed again.
+# extracted routed database, and the bank is routed again in detail from
+# its global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -12,6 +13,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
+# Cells and nets that the ECO adds get the placement estimate.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 
 # extracted parasitics, read at each corner
 define_process_corner -ext_model_index 0 X
@@ -35,6 +39,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
 
 # scan_out buffer
 set port [$block findBTerm scan_out]
@@ -58,14 +63,28 @@ if {![string match BUF* [[$driver getMaster] getName]]} {
 
 # slew, with some margin below the limit, then setup
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+# legalizing
+# Only new and resized cells may move: every other cell is locked while the
+# legalizer runs, so that the global routes of untouched nets stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# routing again
-# An incremental route of the touched nets left 20 of them open and the
-# detailed router stopped (checkConnectivity, then a crash), so every signal
-# wire goes and the bank is routed again from global routing on.
+# cells new, moved or resized
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -74,19 +93,29 @@ foreach inst [$block getInsts] {
     }
 }
 puts "bank_eco: $moved cells new, moved or resized"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed routing
+# A detailed route of the touched nets alone, on top of the others' wires,
+# routed every net again over the old wires (670,000 violations in the
+# bank's first iteration) and stopped on a net left open (checkConnectivity
+# break, then a crash). So every signal wire goes, and the router works
+# from the global routes, which stay the flow's own for every untouched net.
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-source $::env(BANK_ROOT)/flow/scripts/bank_grt_pre.tcl
-global_route -congestion_iterations 30 -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1]
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 detailed_route {*}$route_args
 
 # antennas, as the flow's own detailed routing does
@@ -101,7 +130,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before extraction: extract_parasitics orders the
+# wires again and drops the router's patch shapes (min-area fills), which
+# left 7,585 M2 min-area violations in the first bank run of this stage.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 extracted 5_eco_after
 report_worst_slack -max
 report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+report_checks -path_delay max -to [get_ports {ft_dr_out[50]}] -corner slow
+report_check_types -max_slew -max_capacitance -violators

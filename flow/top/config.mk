@@ -101,6 +101,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # notch's edge, which no route can move (runs/top-route-02.rst). Later
 # iterations take two minutes each, so it stops at the eighth.
 export DETAILED_ROUTE_END_ITERATION = 8
+# The ECO stage (eco.tcl) routes the top again with the pins clear of the
+# straps, so its router gets twice the iterations.
+export ECO_ROUTE_END_ITERATION = 16
 
 # final
 # M8 and M9 carry only the power mesh, and the platform gives them no

@@ -1,28 +1,7 @@
-# Supply pins on the M9 straps only
-# pdngen also gives the supply pin a shape wherever a rail or strap meets
-# the die edge, on M1, M2 and M8. We rebuild the pin from its M9 shapes. The
-# supply ports must keep a pin of some kind, or the pin placer puts them on
-# an edge like signals.
-set block [ord::get_db_block]
-set m9 [[ord::get_db_tech] findLayer M9]
-foreach net_name {VDD VSS} {
-    set bterm [$block findBTerm $net_name]
-    set shapes {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box getTechLayer] eq $m9} {
-                lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        odb::dbBPin_destroy $bpin
-    }
-    if {$shapes eq ""} {
-        error "pdn_pins.tcl: $net_name has no M9 shape on its pin"
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    foreach shape $shapes {
-        odb::dbBox_create $bpin $m9 {*}$shape
-    }
-    $bpin setPlacementStatus FIRM
-    puts "pdn_pins.tcl: $net_name pin on [llength $shapes] M9 straps"
-}
+# After the power grid
+source $::env(TOP_ROOT)/flow/top/supply_pins.tcl
+source $::env(TOP_PLAN)/plan.tcl
+source $::env(TOP_ROOT)/flow/top/pin_clear.tcl
+
+::top_supply_pins
+::top_clear_gradient_pins $top_plan 0.144

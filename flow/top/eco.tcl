@@ -1,0 +1,228 @@
+# ECO on the routed top
+# The routed top missed hold at sign-off (-36.3 ps fast, -12.4 ps slow) on
+# paths that met it at the flow's global-route estimate, kept 23
+# detailed-routing violations, 15 of them gradient pins on a strap's via
+# stack, had three pins over the slew limit, nine scan_out ports without a
+# buffer, and a bottom row cut off the grid. Here pins on a strap move off
+# it, the bottom row's cells move up, the ports get their buffers, slew and
+# then hold are repaired on extracted parasitics, and the top is routed
+# again in detail from its global routes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+source $::env(TOP_PLAN)/plan.tcl
+source $::env(TOP_ROOT)/flow/top/pin_clear.tcl
+source $::env(TOP_ROOT)/flow/top/dpl_reach.tcl
+
+set ::clock_tree_built 1
+source $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics, read at each corner
+define_process_corner -ext_model_index 0 X
+proc extracted {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(OBJECTS_DIR)/$name.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+proc slacks {} {
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    foreach corner {slow fast} {
+        report_checks -path_delay min -corner $corner -format end -group_path_count 5
+    }
+}
+# Cells and nets that the ECO adds get the placement estimate.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+extracted 5_eco_before
+slacks
+
+# where every cell stands before the ECO
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+
+# global routing layers, as in grt_pre.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 0.15
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental
+
+# pins off the straps
+set moved_pins [::top_clear_gradient_pins $top_plan 0.144]
+
+# scan_out buffers
+# The chains' output gates (scan_chains.tcl) came after port buffering and
+# drive the ports straight.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set margin [expr {round(2.5 * $dbu)}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_out*} $name]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "top_eco: $name has no driver"
+    }
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $margin), [$die xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $margin), [$die yMax] - $margin)}]
+    regsub -all {[][]} $name {_} base
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${base}buffer -net_name ${base}port
+}
+
+# slew, then hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# bottom row of the elbow
+# Its VSS rail lies on the die's edge, where pdngen put no via to the
+# straps, so the row's cells were cut off the grid (sign-off's grid and lvs
+# checks). The row's taps and rail go, a placement blockage covers it, and
+# its cells move up into the rows above. The row itself stays: without it
+# the legalizer misread the fences (DPL-0008 on 131 fenced cells, as in
+# runs record top-route-01). Removing cells upsets the parasitics estimate
+# that repair works on (EST-0104), so this comes after the repair.
+set die_y [[$block getDieArea] yMin]
+set edge_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lindex [$inst getLocation] 1] != $die_y || [$master isBlock]} {
+        continue
+    }
+    if {[$master getType] eq "CORE"} {
+        dict set edge_cells [$inst getName] 1
+    } else {
+        odb::dbInst_destroy $inst
+    }
+}
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $die_y} {
+        set box [$row getBBox]
+        odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+set rail_shapes 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box yMin] < $die_y && [[$box getTechLayer] getName] in {M1 M2}} {
+                odb::dbSBox_destroy $box
+                incr rail_shapes
+            }
+        }
+    }
+}
+puts "top_eco: [dict size $edge_cells] cells leave the bottom row, $rail_shapes rail shapes removed"
+
+# legalizing
+# Only new and resized cells may move: every other cell is locked while the
+# legalizer runs, so that the global routes of untouched nets stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $edge_cells $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# cells new, moved or resized
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr moved
+    }
+}
+puts "top_eco: $moved cells new, moved or resized, [llength $moved_pins] pins moved"
+# The global router takes a net as changed when its pins are connected
+# again, so each net of a moved pin is.
+foreach name $moved_pins {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed routing
+# A detailed route of the touched nets alone, on top of the others' wires,
+# routed every net again over the old wires (670,000 violations in the
+# bank's first iteration) and stopped on a net left open (checkConnectivity
+# break, then a crash). So every signal wire goes, and the router works
+# from the global routes, which stay the flow's own for every untouched net.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+# M2 to M7, as in drt_pre.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+detailed_route {*}$route_args
+
+# antennas, as the flow's own detailed routing does
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+
+filler_placement $::env(FILL_CELLS)
+foreach inst [$block getInsts] {
+    if {[lindex [$inst getLocation] 1] == $die_y && ![[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            error "top_eco: [$inst getName] is still in the bottom row"
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+global_connect
+check_placement -verbose
+
+# The database is written before extraction: extract_parasitics orders the
+# wires again and drops the router's patch shapes (min-area fills), which
+# left 7,585 M2 min-area violations in the first bank run of this stage.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+extracted 5_eco_after
+slacks
