@@ -22,10 +22,10 @@ model = ["sim/fakeregfile_128x64.v"]
 
 # scan is stitched by the flow
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank_*/scan_in"]
+hold = { scan_en = 0, "gsu_bank/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis, and each bank's scan_in is rewired to its chain"
+reason = "scan flops and chains are inserted after synthesis; each bank's scan_in is rewired to its chain and is read only in shift"
 
 # Synthesis replaces the ready register of the gradient stream by three
 # registers of its own (u_control._1965_ to _1967_), which the proof can't
