@@ -260,3 +260,36 @@ the same station output then read -11.4 ps at the flow's estimate (-0.06 ps
 before the ECO). The ECO is therefore not part of ``bank-final`` yet, and
 the bank stays at run 5. The station register's output needs its own fix
 (a stronger driver or a register nearer the east edge) in the next pass.
+
+Run 6: the ECO stage routed again from the global routes (not adopted)
+----------------------------------------------------------------------
+
+The ECO stage was rewritten to move only what it changes. Every unchanged
+cell is locked while the legalizer runs, global routing is incremental, and
+only the detailed route is redone. A detailed route of the touched nets
+alone does not work in this OpenROAD: the router routed every net again on
+top of the old wires (672,541 violations in its first iteration) and then
+stopped on an open net, as in run 5::
+
+    Error: checkConnectivity break, net ft_dr_in[11]
+    make[1]: *** [Makefile:839: run] Error 139
+
+So every signal wire goes and the router works from the global routes,
+which stay the flow's own for the 18,500 untouched nets. The stage added 23
+slew buffers and the ``scan_out`` buffer and changed two cells' Vt. Its
+detailed route took 62 minutes on four threads and ended at 0 violations,
+and the flow's estimate read +18.9 ps setup and +7.1 ps hold. Sign-off
+agreed on timing and electrical rules (setup +19.8 ps, hold +7.3 ps, no
+slew or port-buffer miss), but failed routing, DRC and LVS::
+
+    fail rules/Min_Area/M2: 7585 in .../routing/violations.txt
+    fail rule/V1.M2.EN.2: 8004 of 'enclosure of V1 by M2 on one side : 5nm'
+    fail gds/wires: 232 wires, vias or pins of the database are missing from the GDS
+
+The cause is the order of the stage's last steps. It extracted parasitics
+for its report and then wrote the database, and ``extract_parasitics``
+orders every wire again and drops the router's patch shapes. A database
+read and extracted by itself showed the same loss (32,647 patch rectangles
+before, none after). The stage now writes the database before extracting.
+The bank stays at run 5 (its database was restored and its sign-off run
+again), and the corrected stage is to be run in the next pass.

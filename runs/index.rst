@@ -171,3 +171,27 @@ reaches global and detailed routing.
      - 0
      - 23
      - not read
+   * - `top-route-03 <top-route-03.rst>`_, run 3, whole sign-off run
+     - sign-off
+     - +63.0 (sign-off)
+     - 0
+     - -36.3 (sign-off, FF)
+     - 0
+     - 23
+     - not read
+   * - `bank-route-01 <bank-route-01.rst>`_, run 6, ECO stage extracted before writing (not adopted)
+     - GDS, sign-off
+     - +19.8 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0 in the router, 7,585 min-area at sign-off
+     - not read
+   * - `top-route-03 <top-route-03.rst>`_, run 3 with the ECO stage
+     - GDS, sign-off
+     - +59.0 (sign-off)
+     - 0
+     - -13.3 (sign-off, SS)
+     - 0
+     - 2
+     - not read

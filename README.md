@@ -19,37 +19,46 @@ files with the logic columns between facing pairs and the central band.
 
 ## Status
 
-The design is **not signed off**. The bank's second run (buffered
-feedthroughs, ICGx4 clock gates) is routed to GDS with 0 DRC, and its
-`signoff run` gives SIGNOFF FAIL on one output 0.3 ps short of its budget
-(`ft_dr_out[50]` at SS), with `electrical` open on six feedthrough pins up
-to 0.350 ns of slew (limit 0.32) and the unbuffered `scan_out`. A scripted
-ECO stage on the routed bank (`make bank-eco`) repairs the slew and the
-buffer with 0 DRC, but its full reroute cost the station output 11 ps, so it
-is not yet part of `make bank-final` (runs/bank-route-01.rst, run 5).
-The top's third run, on that bank's views, routed globally with no overflow
-after three fixes (runs/top-route-02.rst, DR-12): M7 kept open over the
-banks, the bank's insertion delay taken as its registers' mean arrival, and
-a west spine of 11.99 um. Its detailed routing held at 57 violations,
-most of them gradient pins that sit on a power strap's vias at the notch's
-edge. Capped at eight iterations, it reached GDS with 23 violations
-(runs/top-route-02.rst, runs/gsu_top_final.png). On that database
-`signoff run --only slack` reads +63.0 ps setup and -36.3 ps hold (FF); the
-whole sign-off run of the top was not made in this pass. The routed top
-passes the scan shift (9 of 9 chains) and four-state checks; flat timing,
-budgets and the bus plan's rewrite are open in `signoff/pending`.
+The design is **not signed off**. The bank (run 5, routed to GDS with 0
+DRC) reads SIGNOFF OPEN: every failure is a pending row. It misses one
+output by 0.3 ps (`ft_dr_out[50]` at SS), six pins are up to 0.350 ns of
+slew (limit 0.32) and `scan_out` has no buffer. The bank's ECO stage
+(`make bank-eco`) repairs all three, and sign-off agreed on its timing
+(+19.8 ps setup, +7.3 ps hold, no slew miss), but its first run wrote the
+database after extracting parasitics, which drops the router's patch
+shapes, and failed routing, DRC and LVS. The stage is corrected and not yet
+rerun (runs/bank-route-01.rst, run 6).
+
+The top's run 3 had its first whole `signoff run`: SIGNOFF FAIL with 16
+checks passed (runs/top-route-03.rst). Its configuration has since gained
+the clock-domain crossings, the ignored record byte, a split register and
+the scan ports' func budgets, and structure, crossings, sdc, equiv and rtl
+then pass on that database. The top's ECO stage, now part of
+`make top-final`, moves nine gradient pins off a strap's via stack, buffers
+the scan outputs, repairs slew and hold on extracted parasitics, empties the
+elbow's bottom row (whose VSS rail had no via to the grid) and routes the
+top again. After it the top reads hold -4.0 ps FF and -13.3 ps SS (was
+-36.3 and -12.4), one short at `u_bank_v0`'s edge (was 23 routing
+violations), one pin of 0.373 ns slew, the grid in one piece, and SIGNOFF
+FAIL with 22 checks passed (setup +59.0 ps) (runs/top-route-03.rst, runs/gsu_top_final.png). With VSS in one
+piece its drop is judged for the first time and reads 40.2% at the south
+arm's top edge, where the straps have no via to the edge rail.
+
+Open: the top's IR drop (VDD 5.19% against 2%, DR-13; the next grid needs
+more M8 and M9 straps, which may be at most 2 um wide, and a rerun from the
+floorplan), the bank's ECO rerun, the top's last short, slew pin and hold
+misses, and the top's `levels` check, which waits for the bank's PASS. Each has its row in `signoff/pending`.
 
 The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
-The runs of this pass called for no RTL change: the scan outputs are gated
-by `scan_en` in the top's netlist, and the bank's fixes are in its flow.
+No run since called for an RTL change.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Figures come from these commits: the bank's first layout from 206cd2e and
-its first sign-off from 66f8d34 (runs/bank-route-01.rst,
-runs/signoff.csv), the bank's second run and sign-off from 71a9d3c, the
-top at global placement from e920904 (runs/top-place-02.rst), the top's
-clock tree and global routing from 3e8d3a0 (runs/top-route-02.rst), and the
-testbench, coverage and mutant figures from `signoff run` on a83878c.
+Figures come from these commits: the bank's run 5 and its sign-off from
+71a9d3c (runs/bank-route-01.rst, runs/signoff.csv), the top at global
+placement from e920904 (runs/top-place-02.rst), the top's run 3 from
+3e8d3a0 (runs/top-route-02.rst) and its whole sign-off run with the configuration of 2e47bca,
+the top's ECO stage and its sign-off run from b1564b4, and the testbench, coverage and mutant figures from
+`signoff run` on a83878c.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -61,19 +70,20 @@ testbench, coverage and mutant figures from `signoff run` on a83878c.
 | top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
 | top setup and hold after the clock tree (flow's estimate) | met | +28.0 ps, +10.0 ps (run 3) | runs/top-route-02.rst |
 | top global routing | no overflow | 0 (run 3) | runs/top-route-02.rst |
-| top timing with extracted parasitics | met | setup +63.0 ps; hold -12.4 ps SS, -36.3 ps FF (5 and 24 endpoints) | `signoff run --only slack` on run 3 |
+| top timing with extracted parasitics | met | after the ECO stage: setup +59.0 ps; hold -13.3 ps SS (1 endpoint), -4.0 ps FF (8); run 3: +63.0, -12.4, -36.3 ps | top sign-off, runs/top-route-03.rst |
 | bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 56.0% routed | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
 | channels between banks | at most 12 um | 8.64 um, west spine 11.99 um | flow/top/plan.py (run 3) |
 | SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.4% (top, routed) | `tests/layout/figures.py` |
 | cells per bank | about 21,000 | 17,085 routed, without fill and taps | runs/bank-route-01.rst |
 | bank static IR drop | 1.0% | 0.31% | bank sign-off |
-| top static IR drop | 2.0% | not run | |
+| top static IR drop | 2.0% | VDD 5.19%, VSS 40.2% (after the ECO stage) | top sign-off, DR-13 |
 | bank DRC, LVS, routing | clean | clean | bank sign-off |
+| top DRC, LVS, routing | clean | one short (`net5157` to VDD at `u_bank_v0`), DRC 1 rule (M6.AUX.3, at the short); run 3: 23 routing violations | top sign-off |
 | bank slew, capacitance, port buffers | met | second run: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered; first run: clock-gate slew 0.528 ns, 477 feedthrough ports unbuffered | bank sign-off, `signoff/pending` |
-| port budgets in all eight contexts | met | 39 misses, worst -112.4 ps (v1) | `tests/budgets/run.sh` on run 3 |
-| bus plan against the routed database | matches | not run (no routed top); 32 segments, 0 mismatches at placement | doc/bus_plan.rst |
-| scan shift through every chain | passes | bank: 1 chain of 1,245 flops; routed top: 9 of 9 chains pass | `tests/scan/run.sh` |
+| port budgets in all eight contexts | met | 39 misses, worst -112.2 ps (v1) | `tests/budgets/run.sh` after the ECO stage |
+| bus plan against the routed database | matches | 0 mismatches, worst segment slack +430.0 ps (after the ECO stage) | doc/bus_plan.rst |
+| scan shift through every chain | passes | bank: 1 chain of 1,245 flops; routed top after the ECO stage: 9 of 9 chains pass | `tests/scan/run.sh` |
 | no control output unknown after reset | 0 unknown | 0 (RTL); 0 (routed top, gate level) | `tests/fourstate/run.sh` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% (top); bank passes | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` |
@@ -82,15 +92,16 @@ Closed: specification and review table, reference model and Murphi models,
 the RTL (frozen), the self-checking testbench (ten runs, all passing on RTL
 and on the bank's synthesized and final netlists), the latency test, the
 four-state reset check, constraints of both modes for both levels, the bank
-flow to GDS with its clock tree, routing and views for the top, and the top
-flow through global routing with nine scan chains.
+flow to GDS with its clock tree, routing and views for the top, the top flow
+to GDS with its ECO stage, a whole sign-off run of each level, the bus plan
+on the routed top, and the top's scan shift and four-state runs on its
+routed netlist.
 
 Open, each with its reason in `signoff/pending` or in the run records: the
-bank's last setup, slew and `scan_out` buffer misses (ECO stage), the top's
-detailed routing, GDS and sign-off run, the elbow's bottom supply rail, flat
-timing across the levels, port budgets in all eight contexts, the bus plan
-on a routed top, and the top's scan shift and four-state runs on its routed
-netlist.
+bank's last setup, slew and `scan_out` buffer misses (its corrected ECO
+stage), the top's IR drop on both rails, its last short, slew pin and hold
+misses, flat timing across the levels (hold), and port budgets in all eight
+contexts.
 
 The four-state check found `m_axis_tlast` unknown after reset until the
 first drain; it now has a reset. The testbench catches 28 of 30 mutants over
