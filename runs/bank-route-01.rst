@@ -292,4 +292,19 @@ orders every wire again and drops the router's patch shapes. A database
 read and extracted by itself showed the same loss (32,647 patch rectangles
 before, none after). The stage now writes the database before extracting.
 The bank stays at run 5 (its database was restored and its sign-off run
-again), and the corrected stage is to be run in the next pass.
+again, SIGNOFF OPEN with every failure pending).
+
+The corrected stage then ran again in a scratch copy of the bank's folder
+(95 minutes on three threads). The router again ended at 0 violations, and
+the patch shapes stayed (32,812). ``signoff run`` on the copy, under a
+configuration of its own that points at the copy, passed 25 checks,
+routing (6 of 6), electrical (13 of 13) and slack (36 of 36) among them. It
+failed the GDS comparison in DRC and LVS::
+
+    fail gds/cells: 49760 cells differ between the GDS and the database:
+        _196_ (INVx1_ASAP7_75t_R) is not at its place in the GDS, ...
+
+with front-end DRC markers (ACTIVE and LIG spacing) from the misplaced
+cells. The GDS was streamed inside the copy, and the cause is not found
+yet. The stage is to be run in the bank's own folder in the next pass, and
+adopted if the GDS then matches.

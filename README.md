@@ -26,8 +26,10 @@ slew (limit 0.32) and `scan_out` has no buffer. The bank's ECO stage
 (`make bank-eco`) repairs all three, and sign-off agreed on its timing
 (+19.8 ps setup, +7.3 ps hold, no slew miss), but its first run wrote the
 database after extracting parasitics, which drops the router's patch
-shapes, and failed routing, DRC and LVS. The stage is corrected and not yet
-rerun (runs/bank-route-01.rst, run 6).
+shapes, and failed routing, DRC and LVS. The corrected stage, run in a
+scratch copy, passed routing, electrical and slack, but its GDS streamed in
+that copy did not match the database, so it is not yet adopted
+(runs/bank-route-01.rst, run 6).
 
 The top's run 3 had its first whole `signoff run`: SIGNOFF FAIL with 16
 checks passed (runs/top-route-03.rst). Its configuration has since gained
@@ -46,7 +48,7 @@ arm's top edge, where the straps have no via to the edge rail.
 
 Open: the top's IR drop (VDD 5.19% against 2%, DR-13; the next grid needs
 more M8 and M9 straps, which may be at most 2 um wide, and a rerun from the
-floorplan), the bank's ECO rerun, the top's last short, slew pin and hold
+floorplan), the bank's ECO in its own folder, the top's last short, slew pin and hold
 misses, and the top's `levels` check, which waits for the bank's PASS. Each has its row in `signoff/pending`.
 
 The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
