@@ -227,3 +227,11 @@ reaches global and detailed routing.
      - 1
      - not run
      - not read
+   * - `top-route-05 <top-route-05.rst>`_, run 5, global routing at 10%
+     - global routing (detailed routing started)
+     - -27.9 (global route, ``u_bank_h3/rst_n``)
+     - -27.9
+     - +10.0 (global route)
+     - 0
+     - not read
+     - not read

@@ -69,6 +69,11 @@ next run needs those pins reached another way (a pin keep-back from the
 edge in the bank's abstract, or the bank placed so that its stubs fall in
 a gcell that lies mostly outside it), and is judged at global routing again.
 
+Correction (runs/top-route-05.rst): the net in that gcell, ``net4754``, has
+no pin on a bank. It turns from the spine into the elbow at
+``u_bank_v0``'s south-east corner, where the gcells outside the bank are
+full, so the overflow was congestion at the spine's foot, not pin access.
+
 .. list-table::
    :header-rows: 1
 

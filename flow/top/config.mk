@@ -90,6 +90,13 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_pre.tcl
+# Capacity held back on M2 to M7 by the global router (grt_pre.tcl, eco.tcl).
+# At 0.15 the rebuilt top kept one overflow at the foot of the west spine,
+# beside u_bank_v0's south-east corner, where the west arm's buses turn up
+# the spine, and the incremental route after the timing repair stopped
+# (GRT-0232). At 0.10 it routed with none after 22 iterations and passed
+# both incremental routes; M2 to M7 are 8.4% used (runs/top-route-05.rst).
+export TOP_GRT_ADJUST ?= 0.10
 # Global routing leaves its last few overflows to detailed routing; the
 # hook after it judges what is left (grt_post.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

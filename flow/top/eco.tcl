@@ -4,7 +4,7 @@
 # detailed-routing violations, 15 of them gradient pins on a strap's via
 # stack, had three pins over the slew limit, nine scan_out ports without a
 # buffer, and a bottom row cut off the grid. Here pins on a strap move off
-# it, the bottom row's cells move up, the ports get their buffers, slew and
+# it, the bottom row's cells move up, the ports get their buffers, slew, setup and
 # then hold are repaired on extracted parasitics, and the top is routed
 # again in detail from its global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -52,7 +52,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # global routing layers, as in grt_pre.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 0.15
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 $::env(TOP_GRT_ADJUST)
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 
@@ -92,8 +92,12 @@ foreach bterm [$block getBTerms] {
         -buffer_name ${base}buffer -net_name ${base}port
 }
 
-# slew, then hold
+# slew, setup, then hold
+# The rebuilt top left global routing 27.9 ps short of setup on the reset
+# to u_bank_h3, a net that crosses the south arm (runs/top-route-05.rst), so
+# setup is repaired here too, on the same extraction, before hold.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # bottom row of the elbow

@@ -19,7 +19,9 @@ if {$top_layer ne "M7"} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 # At the platform's 25% adjustment, 216 overflow remained after 30
 # iterations, at 15% 78, nearly all in gcells inside the banks' pin edges.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 0.15
+# On the grid of runs/top-grid-01.rst, 15% left one overflow at the foot of
+# the west spine and 10% none (TOP_GRT_ADJUST in config.mk).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 $::env(TOP_GRT_ADJUST)
 set_global_routing_layer_adjustment M8 1.0
 
 # A report left by an earlier run would be read as this run's (grt_post.tcl)

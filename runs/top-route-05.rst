@@ -1,0 +1,102 @@
+Top on the new grid, global routing at 10% (run 5)
+==================================================
+
+Run 5 starts from run 4b's clock-tree database (runs/top-route-04.rst:
+new grid, rail stacks thinned in the elbow, the signed-off bank as views),
+which the flow rebuilt exactly from the committed files. Only global
+routing and what follows changed.
+
+Where run 4b's overflow was
+---------------------------
+
+Run 4b's record read its one overflow as a pin-access problem at
+``u_bank_v0``'s edge stubs. A probe of the clock-tree database showed
+otherwise: ``net4754``, the net in the gcell (154.47, 88.35) um, has no pin
+on a bank. It runs from ``place4755/Y`` at (158.26, 112.35) um, in the
+spine beside ``u_bank_v0``, to ``u_collect/q[253]`` at (99.43, 36.83) um in
+the elbow, so it must turn from the spine into the elbow at
+``u_bank_v0``'s south-east corner (155.14, 86.40) um. The router's
+intermediate reports show the congestion there::
+
+    congestion-25.rpt (7 entries, all at x = 152 to 157 um, y = 86 to 95 um)
+    Horizontal congestion  net5149            capacity:0  usage:1   (153.33, 94.05) um
+    Horizontal congestion  drain_v0[13]       capacity:0  usage:1   (154.47, 89.49) um
+    Horizontal congestion  launch_v0[41]      capacity:0  usage:1   (154.47, 87.78) um
+    Vertical congestion    24 nets            capacity:23 usage:24  (156.18, 86.07) um
+
+The gcell column just outside the bank, at the spine's foot, is full: the
+west arm's launch, middle and drain buses turn up the spine there, next to
+``u_delay_v0`` and the clock trunk, and the router pushed the last nets
+into the bank's edge gcells, where the obstruction leaves no capacity. The
+incremental passes then failed once the repairs added buffers and nets in
+the same corner. The grid-origin trial of run 4b could not help, since
+the stubs were not the cause.
+
+Two trials from the clock-tree database
+---------------------------------------
+
+Both ran the stock global-route stage (routing, design repair, timing
+repair, the incremental routes) on six threads each, side by side, in
+copies of the build folder. ``TOP_GRT_ADJUST`` (config.mk) now sets the
+capacity that the router holds back on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4b: 15%, 30 iterations
+     - trial 1: 10%, 30 iterations
+     - trial 2: 15%, 60 iterations
+   * - overflow after global routing
+     - 1 (after 30 iterations)
+     - 0 (after 22 iterations)
+     - 0
+   * - global-routing time
+     - 9 min 17 s (8 threads)
+     - 4 min 12 s
+     - 8 min 0 s
+   * - wirelength
+     - 331,385 um
+     - 320,427 um
+     - 332,994 um
+   * - M2 to M7 usage
+     - 9.15%
+     - 8.38%
+     - 9.15%
+   * - design repair (slew)
+     - 46 nets, 139 buffers
+     - 16 nets, 37 buffers
+     - 52 nets, 159 buffers
+   * - incremental route after the timing repair
+     - GRT-0232
+     - passed, no overflow
+     - not reached (stopped in the timing repair to free the cores for
+       detailed routing)
+
+Trial 1 was adopted: ``TOP_GRT_ADJUST = 0.10``. With the router holding
+back less, the nets through the corner no longer detour, which is also why
+the design repair found a third of the slew misses. The layers stay 8.4%
+used on average, so detailed routing keeps most of its room; the corner
+is the place to watch in its reports.
+
+Trial 1's global-route stage in detail (``5_global_route.rpt``)::
+
+    repair_design: Found 16 slew violations. Inserted 37 buffers in 16 nets.
+    repair_timing setup: final ... -27.869 ... 1 | u_bank_h3/rst_n
+    repair_timing hold:  Found 2736 endpoints with hold violations.
+                         Inserted 510 hold buffers. (WNS 10.002 ps)
+    grt_post.tcl: overflow 0 where there is capacity and 0 in gcells with none
+    worst slack max -27.87
+
+The one setup miss is the reset from ``u_reset_sync/stage2`` to
+``u_bank_h3/rst_n``, the farthest bank: the net crosses the south arm from
+the elbow through a chain of buffers, and one segment has 588 ps of slew
+at ``place4488/A`` (196 ps of wire delay), above the 320 ps limit, left by
+the timing repair's rebuffering. The ECO stage's design repair runs on
+extracted parasitics and fixes such slews; it now also repairs setup
+(``repair_timing -setup -setup_margin 5``) ahead of hold, since it had
+repaired hold only.
+
+The trial's database, guides and reports were copied into the build
+folder as run 5's global-route stage, and detailed routing started from
+them on 14 threads.
