@@ -3,10 +3,15 @@ include = ["signoff/gsu_top.limits.toml", "signoff/gsu_top.sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's results folder; another run's copy is judged with
+# -D topflow=FOLDER.
+[vars]
+topflow = "build/topflow"
+
 [files]
-synth = "build/topflow/results/asap7/gsu_top/entries4096/1_2_yosys.v"
-odb = "build/topflow/results/asap7/gsu_top/entries4096/6_final.odb"
-gds = "build/topflow/results/asap7/gsu_top/entries4096/6_final.gds"
+synth = "$topflow/results/asap7/gsu_top/entries4096/1_2_yosys.v"
+odb = "$topflow/results/asap7/gsu_top/entries4096/6_final.odb"
+gds = "$topflow/results/asap7/gsu_top/entries4096/6_final.gds"
 
 [[mode]]
 name = "func"
