@@ -100,3 +100,72 @@ repaired hold only.
 The trial's database, guides and reports were copied into the build
 folder as run 5's global-route stage, and detailed routing started from
 them on 14 threads.
+
+Detailed routing
+----------------
+
+The flow's detailed route (eight iterations, 14 threads) took 1 h 45 min
+and ended with 119 violations::
+
+    Number of violations = 12020, 2470, 2243, 439, 257, 179, 156, 137, 119
+
+Its report after the fifth iteration (159 violations) places nearly all of
+them in one spot, x = 140 to 160 um and y = 70 to 90 um, the elbow's corner
+under ``u_bank_v0``: M3 shorts and spacing against VDD at x = 151.2 um,
+where a VDD strap's rail via stack stands, and M2 and M4 shorts between the
+launch and delay registers' nets. The cells there stand close: a probe of
+the global-route database summed the standard-cell area in 10 um squares
+around the corner::
+
+    cell area (um2) per 10 x 10 um square, x = 100 to 170 um
+    y = 80:   0.3   0.0   3.0  45.5  52.2  61.5  18.7
+    y = 70:   0.8   0.6   1.3  56.8  76.0  63.8  33.1
+    y = 60:   0.0   0.4   0.8  60.0  55.7  50.1  30.7
+
+The square at (140, 70) um is 76% covered, while the elbow west of
+x = 130 um is nearly empty. The fences of both arms' launch registers and
+of the input stage meet in this corner (``fences.tcl``, each sized for 45%
+fill), and the hold buffers that the repairs add for them join no fence and
+land beside them. Global routing at 10% no longer overflows there, but the
+tracks it counts are not all usable between the rail stack and the pins.
+
+Sign-off of the flow's route, before the ECO stage
+--------------------------------------------------
+
+While the ECO stage ran, the flow's own route was finished (fill, final
+report, GDS) in a copy of the build folder and judged by a whole
+``signoff run`` on four cores, ``-D topflow=build/scratch/preeco`` (not
+recorded in runs/signoff.csv; the ECO stage's database is the one for
+the record). What it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ir
+     - VDD 1.81% (12.7 mV, worst at ``u_bank_v3``; limit 2%; estimate on
+       the placed top 1.88%). VSS not judged: the net is not in one piece
+   * - grid
+     - VSS: 471 pins and shapes cut off, the elbow's bottom row, which the
+       ECO stage empties
+   * - slack
+     - hold -28.5 ps SS, -27.0 ps FF (26 endpoints), worst
+       ``scan_in[4]`` to ``u_launch_v2/q[64]`` SI; setup met
+   * - electrical
+     - slew: 5 pins over 0.32 ns at SS, worst 0.371 ns
+       (``u_station_v2/q[70]`` D, ``place4488/A`` on the reset to
+       ``u_bank_h3``); ``scan_out`` ports unbuffered (the ECO stage's
+       buffers)
+   * - routing, lvs
+     - the detailed route's violations in the elbow's corner: 12 shorts
+       in lvs (VDD and VSS to signal nets, signal to signal) and an open
+       on VSS (the bottom row)
+   * - every other check
+     - passed: placement, design, size, structure, equiv, crossings,
+       parasitics, corners, macros, power, exceptions, clocks,
+       constrained, sdc, coverage, bench, gatesim, rtl, mutants
+
+The ECO stage's extraction read the same route at +50.6 ps setup and
+-53.2 ps hold (318 endpoints), and it added 9 slew buffers and 453 hold
+buffers; setup needed no repair.

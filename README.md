@@ -48,19 +48,27 @@ placed top with `make top-ir`, an estimate of our own that read 5.27% on
 the old grid (sign-off 5.19%) and reads 1.88% (VDD) and 1.87% (VSS) on the
 new one (runs/top-grid-01.rst). The top was rebuilt on that grid and the
 signed-off bank (runs/top-route-04.rst). A rail via stack on every M7
-strap left 16 overflows at the elbow's corner and stopped global routing.
-With the stacks thinned in the elbow (`flow/top/rail_stacks.tcl`), one
-overflow is left, in a gcell inside `u_bank_v0`'s edge where a net reaches
-the bank's pins, and global routing still stops in its incremental pass
-after the timing repair (GRT-0232). So the rebuilt top has no routed
-database yet. Its routed figures below are still run 3's.
+strap left 16 overflows at the elbow's corner and stopped global routing;
+with the stacks thinned in the elbow (`flow/top/rail_stacks.tcl`) one
+overflow was left, at the foot of the west spine beside `u_bank_v0`'s
+south-east corner, where the west arm's buses turn up the spine. With the
+global router holding back 10% of M2 to M7 instead of 15%
+(`TOP_GRT_ADJUST`), run 5 routed globally with no overflow and passed both
+incremental routes (runs/top-route-05.rst). Its detailed route ended with
+119 violations, nearly all in the elbow's corner under `u_bank_v0`, where
+the launch and input fences meet and the cells cover up to 76% of the
+area. A whole `signoff run` of that route before the ECO stage (on a copy,
+`-D topflow=`) read the top's VDD drop at 1.81% (limit 2%), the first
+sign-off figure on the new grid; VSS was not judged, since the elbow's
+bottom row, which the ECO stage empties, is still cut off from the grid.
+The ECO stage on run 5 was still running when these figures were written.
 
-Open: global routing of the rebuilt top (the bank-edge gcell above), the
-top's IR drop in sign-off (the estimate above leaves 0.12% of margin), the top's last short, slew pin and hold misses of run 3 (to be read
-again on the new top), flat-timing hold and the port budgets, and the top's
+Open: the routing violations in the elbow's corner, the top's VSS drop
+in sign-off, the top's last short, slew pin and hold misses of run 3 (to be read
+again on the new top after its ECO stage), flat-timing hold and the port budgets, and the top's
 `levels` check, to be read again now that the bank passes. Each sign-off
 item has its row in `signoff/pending`, and the routing stop is in
-runs/top-route-04.rst.
+runs/top-route-04.rst and runs/top-route-05.rst.
 
 The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
 No run since called for an RTL change.
@@ -68,7 +76,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures come from these commits: the bank's run 7 and its sign-off from
 620f250 with the flow change of a9e46b8 (runs/bank-route-01.rst,
-runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst),
+runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst), run 5 and its sign-off before the ECO stage from d632d3d (runs/top-route-05.rst),
 the top at global placement from e920904 (runs/top-place-02.rst), the top's
 run 3 from 3e8d3a0 (runs/top-route-02.rst) and its whole sign-off run with
 the configuration of 2e47bca, the top's ECO stage and its sign-off run from
@@ -84,7 +92,7 @@ on a83878c.
 | bank setup and hold slack, extracted, slow and fast corners, both modes | met | run 7: +19.8 ps setup, +7.3 ps hold; run 5: -0.3 ps setup (`ft_dr_out[50]`, slow), +6.7 ps hold | bank sign-off, runs/bank-route-01.rst |
 | top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
 | top setup and hold after the clock tree (flow's estimate) | met | +28.0 ps, +10.0 ps (run 3) | runs/top-route-02.rst |
-| top global routing | no overflow | 0 (run 3); rebuilt top on the new grid: 1, stops after the timing repair (run 4b) | runs/top-route-02.rst, runs/top-route-04.rst |
+| top global routing | no overflow | 0 (run 3); rebuilt top on the new grid: 1, stops after the timing repair (run 4b); 0 at 10% held back (run 5) | runs/top-route-02.rst, runs/top-route-04.rst, runs/top-route-05.rst |
 | top timing with extracted parasitics | met | after the ECO stage: setup +59.0 ps; hold -13.3 ps SS (1 endpoint), -4.0 ps FF (8); run 3: +63.0, -12.4, -36.3 ps | top sign-off, runs/top-route-03.rst |
 | bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 55.8% routed (run 7) | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
@@ -92,7 +100,7 @@ on a83878c.
 | SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.4% (top, routed) | `tests/layout/figures.py` |
 | cells per bank | about 21,000 | 17,177 routed (run 7), without fill and taps | runs/bank-route-01.rst |
 | bank static IR drop | 1.0% | 0.33% (run 7) | bank sign-off |
-| top static IR drop | 2.0% | run 3 after the ECO stage: VDD 5.19%, VSS 40.2% (sign-off); new grid on the placed top: 1.88%, 1.87% (own estimate) | top sign-off, `make top-ir`, DR-13 |
+| top static IR drop | 2.0% | run 3 after the ECO stage: VDD 5.19%, VSS 40.2% (sign-off); new grid on the placed top: 1.88%, 1.87% (own estimate); run 5 before the ECO stage: VDD 1.81%, VSS not judged (sign-off) | top sign-off, `make top-ir`, DR-13 |
 | bank DRC, LVS, routing | clean | clean | bank sign-off |
 | top DRC, LVS, routing | clean | one short (`net5157` to VDD at `u_bank_v0`), DRC 1 rule (M6.AUX.3, at the short); run 3: 23 routing violations | top sign-off |
 | bank slew, capacitance, port buffers | met | run 7: met; run 5: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered | bank sign-off |
