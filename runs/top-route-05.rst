@@ -134,7 +134,7 @@ Sign-off of the flow's route, before the ECO stage
 
 While the ECO stage ran, the flow's own route was finished (fill, final
 report, GDS) in a copy of the build folder and judged by a whole
-``signoff run`` on four cores, ``-D topflow=build/scratch/preeco`` (not
+``signoff run`` on four cores (2 h 10 min, SIGNOFF FAIL, 21 checks passed), ``-D topflow=build/scratch/preeco`` (not
 recorded in runs/signoff.csv; the ECO stage's database is the one for
 the record). What it read:
 
@@ -161,6 +161,14 @@ the record). What it read:
      - the detailed route's violations in the elbow's corner: 12 shorts
        in lvs (VDD and VSS to signal nets, signal to signal) and an open
        on VSS (the bottom row)
+   * - slack (setup)
+     - +28.1 ps SS (the record check compares it with run 3's recorded
+       +59.0 ps, since this run was not recorded)
+   * - drc
+     - M4 and M6 spacing and bend markers at x = 148 to 152 um,
+       y = 79 to 81 um, the corner's shorts (697 of 3,483 windows)
+   * - levels
+     - the bank passes, so the pending row for it was removed
    * - every other check
      - passed: placement, design, size, structure, equiv, crossings,
        parasitics, corners, macros, power, exceptions, clocks,

@@ -65,10 +65,9 @@ The ECO stage on run 5 was still running when these figures were written.
 
 Open: the routing violations in the elbow's corner, the top's VSS drop
 in sign-off, the top's last short, slew pin and hold misses of run 3 (to be read
-again on the new top after its ECO stage), flat-timing hold and the port budgets, and the top's
-`levels` check, to be read again now that the bank passes. Each sign-off
-item has its row in `signoff/pending`, and the routing stop is in
-runs/top-route-04.rst and runs/top-route-05.rst.
+again on the new top after its ECO stage), and flat-timing hold and the port budgets. The top's `levels` check now
+passes its bank item. Each sign-off item has its row in `signoff/pending`,
+and the routing runs are in runs/top-route-04.rst and runs/top-route-05.rst.
 
 The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
 No run since called for an RTL change.
