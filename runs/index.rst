@@ -235,3 +235,19 @@ reaches global and detailed routing.
      - 0
      - not read
      - not read
+   * - `top-route-05 <top-route-05.rst>`_, run 5, flow route, sign-off before the ECO stage
+     - GDS, sign-off
+     - +28.1 (sign-off)
+     - 0
+     - -28.5 (sign-off, SS)
+     - 0
+     - 119 in the router
+     - not read
+   * - `top-route-05 <top-route-05.rst>`_, run 5 with the ECO stage, partial sign-off
+     - GDS, sign-off (partial)
+     - +9.8 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 15 in the router and at sign-off
+     - not read

@@ -177,3 +177,65 @@ the record). What it read:
 The ECO stage's extraction read the same route at +50.6 ps setup and
 -53.2 ps hold (318 endpoints), and it added 9 slew buffers and 453 hold
 buffers; setup needed no repair.
+
+The ECO stage on run 5
+----------------------
+
+The ECO stage (``make top-final``, ten threads beside the sign-off run
+above) repaired on its extraction of the flow's route: 9 slew buffers on 10
+nets, no setup repair needed (+50.6 ps), 453 hold buffers for 318
+endpoints (from -53.2 ps). It emptied the elbow's bottom row (196 cells up,
+10 rail shapes removed); no gradient pin stood on a strap on the new grid.
+Its detailed route from the global routes took 16 iterations and the
+stubborn-tile pass, about three hours::
+
+    Number of violations = 12591, 2698, 2225, 520, 255, 191, 176, 167, 155,
+                           150, 84, 35, 26, 26, 20, 20, then 15
+
+Its extraction after routing read setup +36.5 ps and hold -2.3 ps
+(``scan_in[4]`` to ``u_launch_v2/q[64]`` SI, fast corner), and the
+antenna check found no violation. The finish stage wrote the GDS.
+
+Sign-off of the ECO stage's database (partial)
+----------------------------------------------
+
+``signoff run signoff/gsu_top.toml --only slack,electrical,grid,ir,routing,lvs``
+on 15 cores (SIGNOFF FAIL, a partial run: not recorded, and drc,
+function and the other groups were not run on this database)::
+
+    figures: setup_slack_ns=0.009754 hold_slack_ns=0.003925 wire_length_um=2.7876e+05
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +9.8 ps, hold +3.9 ps in every mode and corner: met. The
+       pending row for hold failed as "nothing fails under the pending
+       row" and was removed
+   * - ir
+     - VDD 1.81%, VSS 1.86% (limit 2%): met on both rails for the first
+       time (DR-13). The pending row was removed
+   * - grid
+     - passed: VSS in one piece with the bottom row emptied
+   * - electrical
+     - slew: ``place4488/A`` 0.44 ns against 0.32, on the reset to
+       ``u_bank_h3``, at every corner
+   * - routing
+     - 15 violations: 7 M3 shorts and 5 M3 spacings to VDD and VSS at
+       x = 140 to 151.5 um, y = 78 to 82 um (the elbow's corner), an M6
+       short of ``net7563`` with a VDD via at ``u_bank_v0``'s edge
+       (155.10, 121.94) um, and an M2 spacing at that edge
+   * - lvs
+     - 2 shorts (VDD and VSS to signal nets in the corner)
+
+Next: the corner. The launch and input fences of ``fences.tcl`` meet
+there at 76% cover next to a VDD rail stack at x = 151.2 um, while the
+elbow west of x = 130 um is empty: spread those fences westward (or size
+them below 45% fill) and keep the rail stack out of the corner, judged at
+global placement by the cover and at detailed routing by the corner's
+violations. The reset to ``u_bank_h3`` needs its slew repaired (the ECO
+stage's ``repair_design`` left it at 0.44 ns).
+
+.. image:: gsu_top_final.png

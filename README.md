@@ -61,11 +61,18 @@ area. A whole `signoff run` of that route before the ECO stage (on a copy,
 `-D topflow=`) read the top's VDD drop at 1.81% (limit 2%), the first
 sign-off figure on the new grid; VSS was not judged, since the elbow's
 bottom row, which the ECO stage empties, is still cut off from the grid.
-The ECO stage on run 5 was still running when these figures were written.
+After the ECO stage (15 violations left by its router, all in that corner
+and at `u_bank_v0`'s edge), a partial sign-off run (slack, electrical,
+grid, ir, routing, lvs; drc and the function checks not run on it) reads
+setup +9.8 ps and hold +3.9 ps, met in every mode and corner, and IR drop
+VDD 1.81% and VSS 1.86%, met on both rails (DR-13), with the grid in one
+piece. It still fails on the corner's 15 routing violations (2 shorts in
+lvs) and one slew pin, 0.44 ns on the reset to `u_bank_h3`
+(runs/top-route-05.rst, runs/gsu_top_final.png).
 
-Open: the routing violations in the elbow's corner, the top's VSS drop
-in sign-off, the top's last short, slew pin and hold misses of run 3 (to be read
-again on the new top after its ECO stage), and flat-timing hold and the port budgets. The top's `levels` check now
+Open: the routing violations in the elbow's corner and at `u_bank_v0`'s
+edge, the slew pin on the reset to `u_bank_h3`, a whole sign-off run of
+run 5 after its ECO stage (drc among the checks not run), and flat-timing hold and the port budgets. The top's `levels` check now
 passes its bank item. Each sign-off item has its row in `signoff/pending`,
 and the routing runs are in runs/top-route-04.rst and runs/top-route-05.rst.
 
@@ -75,7 +82,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures come from these commits: the bank's run 7 and its sign-off from
 620f250 with the flow change of a9e46b8 (runs/bank-route-01.rst,
-runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst), run 5 and its sign-off before the ECO stage from d632d3d (runs/top-route-05.rst),
+runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst), run 5, its sign-off before the ECO stage and its partial sign-off after it from d632d3d with the ECO stage of fa10a01 (runs/top-route-05.rst),
 the top at global placement from e920904 (runs/top-place-02.rst), the top's
 run 3 from 3e8d3a0 (runs/top-route-02.rst) and its whole sign-off run with
 the configuration of 2e47bca, the top's ECO stage and its sign-off run from
@@ -92,16 +99,16 @@ on a83878c.
 | top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
 | top setup and hold after the clock tree (flow's estimate) | met | +28.0 ps, +10.0 ps (run 3) | runs/top-route-02.rst |
 | top global routing | no overflow | 0 (run 3); rebuilt top on the new grid: 1, stops after the timing repair (run 4b); 0 at 10% held back (run 5) | runs/top-route-02.rst, runs/top-route-04.rst, runs/top-route-05.rst |
-| top timing with extracted parasitics | met | after the ECO stage: setup +59.0 ps; hold -13.3 ps SS (1 endpoint), -4.0 ps FF (8); run 3: +63.0, -12.4, -36.3 ps | top sign-off, runs/top-route-03.rst |
+| top timing with extracted parasitics | met | run 5 after the ECO stage: setup +9.8 ps, hold +3.9 ps (partial sign-off); run 3 after its ECO stage: +59.0, -13.3 ps | top sign-off, runs/top-route-05.rst, runs/top-route-03.rst |
 | bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 55.8% routed (run 7) | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
 | channels between banks | at most 12 um | 8.64 um, west spine 11.99 um | flow/top/plan.py (run 3) |
 | SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.4% (top, routed) | `tests/layout/figures.py` |
 | cells per bank | about 21,000 | 17,177 routed (run 7), without fill and taps | runs/bank-route-01.rst |
 | bank static IR drop | 1.0% | 0.33% (run 7) | bank sign-off |
-| top static IR drop | 2.0% | run 3 after the ECO stage: VDD 5.19%, VSS 40.2% (sign-off); new grid on the placed top: 1.88%, 1.87% (own estimate); run 5 before the ECO stage: VDD 1.81%, VSS not judged (sign-off) | top sign-off, `make top-ir`, DR-13 |
+| top static IR drop | 2.0% | run 3 after the ECO stage: VDD 5.19%, VSS 40.2% (sign-off); new grid on the placed top: 1.88%, 1.87% (own estimate); run 5 after the ECO stage: VDD 1.81%, VSS 1.86% (partial sign-off) | top sign-off, `make top-ir`, DR-13 |
 | bank DRC, LVS, routing | clean | clean | bank sign-off |
-| top DRC, LVS, routing | clean | one short (`net5157` to VDD at `u_bank_v0`), DRC 1 rule (M6.AUX.3, at the short); run 3: 23 routing violations | top sign-off |
+| top DRC, LVS, routing | clean | run 5 after the ECO stage: 15 routing violations, 2 LVS shorts, DRC not run; run 3 after its ECO stage: one short, DRC 1 rule | top sign-off |
 | bank slew, capacitance, port buffers | met | run 7: met; run 5: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered | bank sign-off |
 | port budgets in all eight contexts | met | 39 misses, worst -112.2 ps (v1) | `tests/budgets/run.sh` after the ECO stage |
 | bus plan against the routed database | matches | 0 mismatches, worst segment slack +430.0 ps (after the ECO stage) | doc/bus_plan.rst |
