@@ -35,7 +35,7 @@ TOP_BANK_DB = $(firstword $(wildcard $(foreach stage,$(TOP_BANK_STAGES),$(TOP_BA
 	$(TOP_STANDIN_DB))
 
 .PHONY: bank-abstract top-plan top-synth top-floorplan top-place top-cts top-route \
-	top-eco top-final top-check top-report top-sources top-ir top-clean
+	top-eco top-corner top-final top-check top-report top-sources top-ir top-clean
 
 $(TOP_STANDIN_DB): $(TOP_BANK_RESULTS)/1_synth.odb $(TOP_HOME)/flow/top/bank_standin.tcl
 	mkdir -p $(dir $@)
@@ -132,6 +132,18 @@ TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
 $(TOP_ECO_DONE): $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp -a $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb
+	touch $@
+
+# Second ECO: the elbow's corner and the last slew pin
+# (flow/top/eco_corner.tcl). It reads the ECO stage's database, 5_4_eco.odb,
+# and writes 5_route.odb again. A separate target for now: top-final
+# finishes from the ECO stage until a run of this one has been judged
+# (runs/top-route-06.rst); run `make top-corner top-final` to take it.
+TOP_CORNER_DONE = $(TOP_RESULTS)/5_5_corner.done
+
+$(TOP_CORNER_DONE): $(TOP_ECO_DONE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/top/eco_corner.tcl RUN_LOG_NAME_STEM=5_5_corner
 	touch $@
 
 # The ECO runs again when its scripts' contents change, not their dates.
@@ -140,3 +152,11 @@ top-eco: top-route
 		$(addprefix $(TOP_HOME)/flow/top/,eco.tcl pin_clear.tcl dpl_reach.tcl) -- \
 		'$(TOP_RESULTS)/5_4_eco.done' '$(TOP_RESULTS)/5_route.odb' '$(TOP_RESULTS)/6_*'
 	$(MAKE) --no-print-directory $(TOP_ECO_DONE)
+
+# The second ECO runs again when its script or its box (in the config)
+# changes.
+top-corner: top-eco
+	@$(TOP_HOME)/flow/scripts/stamp.sh $(TOP_RESULTS) corner "$(shell grep "^export TOP_CORNER_BOX" $(TOP_CONFIG))" \
+		$(addprefix $(TOP_HOME)/flow/top/,eco_corner.tcl dpl_reach.tcl) -- \
+		'$(TOP_RESULTS)/5_5_corner.done' '$(TOP_RESULTS)/6_*'
+	$(MAKE) --no-print-directory $(TOP_CORNER_DONE)

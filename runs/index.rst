@@ -251,3 +251,11 @@ reaches global and detailed routing.
      - 0
      - 15 in the router and at sign-off
      - not read
+   * - `top-route-06 <top-route-06.rst>`_, run 5 with the ECO stage, whole sign-off and own checks
+     - GDS, sign-off (whole)
+     - +9.8 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 15 routing, 2 DRC markers (M6.AUX.3), 2 LVS shorts
+     - not read

@@ -111,6 +111,10 @@ export DETAILED_ROUTE_END_ITERATION = 8
 # The ECO stage (eco.tcl) routes the top again with the pins clear of the
 # straps, so its router gets twice the iterations.
 export ECO_ROUTE_END_ITERATION = 16
+# The second ECO stage (eco_corner.tcl) takes the rail via stacks out of
+# this box (um, x1 y1 x2 y2) in the elbow's corner, where run 5 kept 12
+# M3 violations against them after the ECO stage (runs/top-route-05.rst).
+export TOP_CORNER_BOX ?= 139.0 76.5 152.5 84.0
 
 # final
 # M8 and M9 carry only the power mesh, and the platform gives them no

@@ -1,0 +1,146 @@
+Run 5 after the ECO stage: whole sign-off, own checks, corner stage
+=====================================================================
+
+The database is run 5 after its ECO stage (runs/top-route-05.rst), built
+from d632d3d with the ECO stage of fa10a01 and unchanged since; the flow
+was not run again for this record. A copy of its results folder was judged
+(``-D topflow=``), so that the flow's own folder stayed free.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/gsu_top.toml -D topflow=COPY --record -j 6``, 1 h
+39 min (drc 5,907 s of it), SIGNOFF OPEN: 25 groups passed, 4 open, each
+item under a row of ``signoff/pending``; the 16 figures went to
+runs/signoff.csv::
+
+    SIGNOFF OPEN gsu_top (not signed off): 25 passed; open: routing, drc, lvs, electrical
+    figures: ... cell_area_um2=4321.4 wire_length_um=2.7876e+05 power_mw=290.57
+             period_ns=1.176 setup_slack_ns=0.009754 hold_slack_ns=0.003925 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, corners, clocks, sdc, exceptions, constrained
+     - passed: setup +9.8 ps, hold +3.9 ps in both modes at every corner
+   * - ir, grid
+     - passed (VDD 1.81%, VSS 1.86% as in the partial run of top-route-05)
+   * - bench, gatesim, coverage, mutants, rtl, equiv, power, levels
+     - passed
+   * - electrical
+     - open: ``place4488/A`` 0.44 ns at SS (0.437 TT, 0.438 FF) against
+       0.32, in both modes
+   * - routing
+     - open: the 15 violations of the ECO stage's route (7 M3 shorts and 5
+       M3 spacings to VDD and VSS at x = 140 to 151.5 um, y = 78 to 82 um;
+       the M6 short of ``net7563`` and an M2 spacing at ``u_bank_v0``'s
+       east edge)
+   * - lvs
+     - open: 2 shorts, VDD and VSS to signal nets in the elbow's corner
+   * - drc
+     - open: 2 markers of ``M6.AUX.3`` (M6 may not bend) at (155.14,
+       121.92) um, the M6 short of ``net7563``. The deck ran on 697 of
+       the die's 3,483 windows (the command's sample); 543,186 markers in
+       19 rules that stock blocks break too were not judged by it
+
+This is the first whole sign-off run of the top after an ECO stage on the
+new grid; the earlier one (top-route-05) judged the flow's route before it.
+
+Own checks on the same database
+-------------------------------
+
+Each script ran once on ``build/topflow`` (run 5 after the ECO stage),
+one after another, beside the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+     - time
+   * - ``tests/flat/run.sh``
+     - met in every mode and corner: func slow setup +16.6 ps, hold
+       +7.3 ps; func fast setup +192.5 ps, hold +3.9 ps; shift slow setup
+       +782.1 ps, hold +28.0 ps; shift fast setup +889.8 ps, hold +7.1 ps;
+       3,341 endpoints untimed in shift (FIFO clock gates held at SE = 1),
+       as in run 3. The pending row ``flat-timing`` was removed
+     - 347 s
+   * - ``tests/budgets/run.sh``
+     - 33 misses (39 on run 3): worst margins h0 -94.7, h1 +29.8, h2 -17.6,
+       h3 -117.8, v0 +19.3, v1 -76.6, v2 -93.1, v3 -58.1 ps; the misses are
+       the bank's ``-min 0`` hold budgets on ``dr_out`` and ``ft_dr_out``
+       against the top's actual timing, ``rst_n`` setup into ``u_bank_h3``
+       (-27.5 ps) and ports the top leaves untimed in one mode (``scan_in``
+       and ``scan_out`` in func, ``dr_out[32]`` and ``ft_dr_out[65]`` of
+       ``u_bank_h1``)
+     - 441 s
+   * - ``tests/busplan/bus_plan.py``
+     - 0 mismatches against the routed database, worst segment slack
+       +406.4 ps, longest segment 469.7 um; doc/bus_plan.rst written again
+     - 68 s
+   * - ``tests/scan/run.sh top``
+     - 9 of 9 chains pass, 16,710 scan flops, 2,303 shift cycles
+     - 573 s
+   * - ``tests/fourstate/run.sh``
+     - 0 unknown control outputs after reset
+     - 77 s
+   * - ``tests/layout/figures.py top``
+     - SLVT share 0.44%, L utilization 78.96%, channels between banks
+       8.64 um
+     - 4 s
+   * - ``tests/latency/run.sh``
+     - passed (7 cycles to every bank's input register, 6 from SRAM read
+       to the drain port)
+     - 13 s
+
+Second ECO stage: the elbow's corner and the slew pin
+-----------------------------------------------------
+
+Diagnosis, from the router's report of the ECO stage
+(``5_eco_drc.rpt``) and the net of the slew pin:
+
+- 12 of the 15 violations are M3 wires of signal nets against the VDD and
+  VSS rail via stacks at x = 140.4 (VDD), 148.5 (VSS) and 151.2 um (VDD),
+  y = 77.8 to 82.4 um. In the elbow these stacks are already on every
+  second M7 strap only (``rail_stacks.tcl``), but the corner holds the
+  densest cells of the top (76% cover in a 10 um square), and the stacks
+  take the M2 to M6 tracks the router needs there.
+- ``place4488/A`` (BUFx24) is driven by ``wire11000`` (BUFx16f) at
+  (155.25, 39.69) um, 170 um away on the reset to ``u_bank_h3``. The
+  buffer's name shows that the ECO stage's ``repair_design`` put it there,
+  judging the new net on the placement estimate; the routed net is slower
+  than that estimate (0.44 ns against 0.32).
+
+Fix, as a scripted stage after the ECO stage (``flow/top/eco_corner.tcl``,
+``make top-corner``; ``TOP_CORNER_BOX`` in flow/top/config.mk): slew is
+repaired again on the extracted parasitics of the routed top with a 25%
+margin, then setup and hold; the rail stacks' vias from M2 to M7 and the
+patches between them whose centre lies in the box x = 139.0 to 152.5 um,
+y = 76.5 to 84.0 um go (the rails there are fed along M1 and M2 from the
+stacks beside it; sign-off's ir check is to judge the drop); new cells are
+legalized with every other cell locked; and the top is routed again in
+detail from its global routes with the options of ``eco.tcl``.
+
+The first attempt stopped in ``repair_design``::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+``remove_fillers`` came after the parasitics estimate and left it invalid
+(the same cause as the note on the bottom row in ``eco.tcl``); the
+fillers now go first. The second attempt, on eight threads in a copy of
+the build folder, read before its repairs setup +36.5 ps, hold -2.3 ps
+and the one slew pin, then::
+
+    [INFO RSZ-0034] Found 50 slew violations.      (25% margin)
+    [INFO RSZ-0038] Inserted 34 buffers in 48 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 130 hold buffers.     (111 endpoints under the 10 ps margin)
+    top_eco_corner: 294 via and patch shapes of the rail stacks removed in 139.0 76.5 152.5 84.0
+
+Its detailed route had 12,270 violations after the first iteration
+(12,591 in the ECO stage's) and was still running when this record was
+written; its outcome, and sign-off on it, are not in this record.
+``make top-final`` still finishes from the ECO stage: the corner stage is
+a separate target until a run of it has been judged.

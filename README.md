@@ -62,19 +62,31 @@ area. A whole `signoff run` of that route before the ECO stage (on a copy,
 sign-off figure on the new grid; VSS was not judged, since the elbow's
 bottom row, which the ECO stage empties, is still cut off from the grid.
 After the ECO stage (15 violations left by its router, all in that corner
-and at `u_bank_v0`'s edge), a partial sign-off run (slack, electrical,
-grid, ir, routing, lvs; drc and the function checks not run on it) reads
-setup +9.8 ps and hold +3.9 ps, met in every mode and corner, and IR drop
-VDD 1.81% and VSS 1.86%, met on both rails (DR-13), with the grid in one
-piece. It still fails on the corner's 15 routing violations (2 shorts in
-lvs) and one slew pin, 0.44 ns on the reset to `u_bank_h3`
-(runs/top-route-05.rst, runs/gsu_top_final.png).
+and at `u_bank_v0`'s edge), a whole sign-off run of run 5 (`--record`,
+drc included) reads **SIGNOFF OPEN**, 25 checks passed, open only on items
+with a pending row: setup +9.8 ps and hold +3.9 ps, met in every mode and
+corner; IR drop VDD 1.81% and VSS 1.86%, met on both rails (DR-13); the
+grid in one piece; the corner's 15 routing violations (2 shorts in lvs),
+2 DRC markers of the M6 short at `u_bank_v0`'s edge, and one slew pin,
+0.44 ns on the reset to `u_bank_h3` (runs/top-route-06.rst,
+runs/gsu_top_final.png). On the same database flat timing across the
+hierarchy is met in every mode and corner (worst hold +3.9 ps, func fast),
+the bus plan matches the routed database, all nine scan chains shift, and
+no control output is unknown after reset; the port budgets still miss 33
+times (worst -117.8 ps, `u_bank_h3`).
+
+A second ECO stage for the corner and the slew pin is written
+(`flow/top/eco_corner.tcl`, `make top-corner`): slew repaired again on
+the routed top's extraction with a wider margin, the rail via stacks taken
+out of the corner, and the top routed again in detail. Its first run had
+not finished when these figures were written, so `make top-final` still
+finishes from the ECO stage (runs/top-route-06.rst).
 
 Open: the routing violations in the elbow's corner and at `u_bank_v0`'s
-edge, the slew pin on the reset to `u_bank_h3`, a whole sign-off run of
-run 5 after its ECO stage (drc among the checks not run), and flat-timing hold and the port budgets. The top's `levels` check now
-passes its bank item. Each sign-off item has its row in `signoff/pending`,
-and the routing runs are in runs/top-route-04.rst and runs/top-route-05.rst.
+edge (and the DRC and LVS items they make), the slew pin on the reset to
+`u_bank_h3`, and the port budgets. Each item has its row in
+`signoff/pending`, and the routing runs are in runs/top-route-04.rst to
+runs/top-route-06.rst.
 
 The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
 No run since called for an RTL change.
@@ -82,7 +94,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures come from these commits: the bank's run 7 and its sign-off from
 620f250 with the flow change of a9e46b8 (runs/bank-route-01.rst,
-runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst), run 5, its sign-off before the ECO stage and its partial sign-off after it from d632d3d with the ECO stage of fa10a01 (runs/top-route-05.rst),
+runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst), run 5, its sign-off before the ECO stage and its partial sign-off after it from d632d3d with the ECO stage of fa10a01 (runs/top-route-05.rst), the whole sign-off run of run 5 after its ECO stage and the own checks on it (flat timing, budgets, bus plan, scan, four-state, layout figures, latency) with the configuration and scripts of aea127f (runs/top-route-06.rst),
 the top at global placement from e920904 (runs/top-place-02.rst), the top's
 run 3 from 3e8d3a0 (runs/top-route-02.rst) and its whole sign-off run with
 the configuration of 2e47bca, the top's ECO stage and its sign-off run from
@@ -99,21 +111,22 @@ on a83878c.
 | top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
 | top setup and hold after the clock tree (flow's estimate) | met | +28.0 ps, +10.0 ps (run 3) | runs/top-route-02.rst |
 | top global routing | no overflow | 0 (run 3); rebuilt top on the new grid: 1, stops after the timing repair (run 4b); 0 at 10% held back (run 5) | runs/top-route-02.rst, runs/top-route-04.rst, runs/top-route-05.rst |
-| top timing with extracted parasitics | met | run 5 after the ECO stage: setup +9.8 ps, hold +3.9 ps (partial sign-off); run 3 after its ECO stage: +59.0, -13.3 ps | top sign-off, runs/top-route-05.rst, runs/top-route-03.rst |
+| top timing with extracted parasitics | met | run 5 after the ECO stage: setup +9.8 ps, hold +3.9 ps (whole sign-off); run 3 after its ECO stage: +59.0, -13.3 ps | top sign-off, runs/top-route-06.rst, runs/top-route-03.rst |
+| flat timing across the hierarchy, both modes, both corners | met | run 5 after the ECO stage: setup +16.6 ps, hold +3.9 ps (func fast); run 3: hold -21.1 ps | `tests/flat/run.sh`, runs/top-route-06.rst |
 | bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 55.8% routed (run 7) | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
 | channels between banks | at most 12 um | 8.64 um, west spine 11.99 um | flow/top/plan.py (run 3) |
-| SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.4% (top, routed) | `tests/layout/figures.py` |
+| SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.44% (top, run 5 routed) | `tests/layout/figures.py` |
 | cells per bank | about 21,000 | 17,177 routed (run 7), without fill and taps | runs/bank-route-01.rst |
 | bank static IR drop | 1.0% | 0.33% (run 7) | bank sign-off |
 | top static IR drop | 2.0% | run 3 after the ECO stage: VDD 5.19%, VSS 40.2% (sign-off); new grid on the placed top: 1.88%, 1.87% (own estimate); run 5 after the ECO stage: VDD 1.81%, VSS 1.86% (partial sign-off) | top sign-off, `make top-ir`, DR-13 |
 | bank DRC, LVS, routing | clean | clean | bank sign-off |
-| top DRC, LVS, routing | clean | run 5 after the ECO stage: 15 routing violations, 2 LVS shorts, DRC not run; run 3 after its ECO stage: one short, DRC 1 rule | top sign-off |
+| top DRC, LVS, routing | clean | run 5 after the ECO stage: 15 routing violations, 2 LVS shorts, DRC 2 markers of one rule (M6.AUX.3, the M6 short); run 3 after its ECO stage: one short, DRC 1 rule | top sign-off, runs/top-route-06.rst |
 | bank slew, capacitance, port buffers | met | run 7: met; run 5: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered | bank sign-off |
-| port budgets in all eight contexts | met | 39 misses, worst -112.2 ps (v1) | `tests/budgets/run.sh` after the ECO stage |
-| bus plan against the routed database | matches | 0 mismatches, worst segment slack +430.0 ps (after the ECO stage) | doc/bus_plan.rst |
-| scan shift through every chain | passes | bank: 1 chain of 1,245 flops (run 7); routed top after the ECO stage: 9 of 9 chains pass | `tests/scan/run.sh` |
-| no control output unknown after reset | 0 unknown | 0 (RTL); 0 (routed top, gate level) | `tests/fourstate/run.sh` |
+| port budgets in all eight contexts | met | run 5 after the ECO stage: 33 misses, worst -117.8 ps (h3); run 3: 39 misses, worst -112.2 ps (v1) | `tests/budgets/run.sh`, runs/top-route-06.rst |
+| bus plan against the routed database | matches | run 5 after the ECO stage: 0 mismatches, worst segment slack +406.4 ps | doc/bus_plan.rst |
+| scan shift through every chain | passes | bank: 1 chain of 1,245 flops (run 7); routed top, run 5 after the ECO stage: 9 of 9 chains pass | `tests/scan/run.sh` |
+| no control output unknown after reset | 0 unknown | 0 (RTL); 0 (routed top, run 5, gate level) | `tests/fourstate/run.sh` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% (top); bank passes | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` |
 
@@ -124,13 +137,14 @@ four-state reset check, constraints of both modes for both levels, the bank
 flow to GDS with its clock tree, routing, ECO stage and views for the top,
 the bank's sign-off (SIGNOFF PASS), the top flow
 to GDS with its ECO stage, a whole sign-off run of each level, the bus plan
-on the routed top, and the top's scan shift and four-state runs on its
-routed netlist.
+on the routed top, the top's scan shift and four-state runs on its
+routed netlist, the top's IR drop on both rails, its timing with extracted
+parasitics, and flat timing across the levels in every mode and corner.
 
 Open, each with its reason in `signoff/pending` or in the run records: the
-top's IR drop on both rails in sign-off, its last short, slew pin and hold
-misses, flat timing across the levels (hold), and port budgets in all eight
-contexts.
+top's routing violations in the elbow's corner and at `u_bank_v0`'s edge
+(with the DRC and LVS items they make), its slew pin, and port budgets in
+all eight contexts.
 
 The four-state check found `m_axis_tlast` unknown after reset until the
 first drain; it now has a reset. The testbench catches 28 of 30 mutants over
