@@ -139,8 +139,21 @@ and the one slew pin, then::
     [INFO RSZ-0032] Inserted 130 hold buffers.     (111 endpoints under the 10 ps margin)
     top_eco_corner: 294 via and patch shapes of the rail stacks removed in 139.0 76.5 152.5 84.0
 
-Its detailed route had 12,270 violations after the first iteration
-(12,591 in the ECO stage's) and was still running when this record was
-written; its outcome, and sign-off on it, are not in this record.
+Its detailed route, by iteration (the ECO stage's in brackets)::
+
+    0: 12,270 (12,591)   1: 2,318 (2,698)   2: 1,800 (2,225)   3: 191 (520)
+    4: 62 (255)          5: 34 (191)        6: 32 (176)        7: 31 (167)
+    8: 31 (155)          9: stubborn tiles, running
+
+It converges faster than the ECO stage's route, but not to fewer than its
+15. The router's report after the fifth iteration (``5_corner_drc.rpt-5``,
+34 violations) has none left in the box: the wires that left it now meet
+the same VDD stack at x = 151.2 um just below it (y = 65 to 71 um) and
+above it (85 um), VSS stacks at x = 29.9, 94.5, 137.9, 148.4, 159.1 to
+159.5 and 170.1 um, and ``u_bank_v0``'s east edge (M6 shorts at y = 89.5
+and 92.8 um, an M2 spacing at 86.7 um). So the rail stacks in the elbow,
+not the corner alone, are what the router runs into where the cells are
+dense. The run was still going when this record was written; its outcome,
+and sign-off on it, are not in this record.
 ``make top-final`` still finishes from the ECO stage: the corner stage is
 a separate target until a run of it has been judged.
