@@ -137,9 +137,9 @@ $(TOP_ECO_DONE): $(TOP_RESULTS)/5_3_fillcell.odb
 
 # Second ECO: the elbow's corner and the last slew pin
 # (flow/top/eco_corner.tcl). It reads the ECO stage's database, 5_4_eco.odb,
-# and writes 5_route.odb again. A separate target for now: top-final
-# finishes from the ECO stage until a run of this one has been judged
-# (runs/top-route-06.rst); run `make top-corner top-final` to take it.
+# and writes 5_route.odb again. Not part of top-final: its run cut the
+# routing violations from 15 to 4 but raised the VDD drop to 2.38% inside
+# its box (limit 2%) and left the slew pin (runs/top-route-06.rst).
 TOP_CORNER_DONE = $(TOP_RESULTS)/5_5_corner.done
 
 $(TOP_CORNER_DONE): $(TOP_ECO_DONE)

@@ -259,3 +259,11 @@ reaches global and detailed routing.
      - 0
      - 15 routing, 2 DRC markers (M6.AUX.3), 2 LVS shorts
      - not read
+   * - `top-route-06 <top-route-06.rst>`_, run 5 with the corner stage after the ECO stage (not taken), partial sign-off
+     - GDS, sign-off (partial)
+     - +3.1 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 4 in the router and at sign-off; VDD drop 2.38%
+     - not read

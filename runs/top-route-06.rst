@@ -153,7 +153,65 @@ above it (85 um), VSS stacks at x = 29.9, 94.5, 137.9, 148.4, 159.1 to
 159.5 and 170.1 um, and ``u_bank_v0``'s east edge (M6 shorts at y = 89.5
 and 92.8 um, an M2 spacing at 86.7 um). So the rail stacks in the elbow,
 not the corner alone, are what the router runs into where the cells are
-dense. The run was still going when this record was written; its outcome,
-and sign-off on it, are not in this record.
+dense. The later iterations::
+
+    9: 7 (stubborn tiles)   10: 7   11: 5 (stubborn)   12: 5   13 to 15: 5
+    16: 4 (stubborn)
+
+The route took 2 h 37 min on eight threads, the antenna check found no
+violation, and the stage's extraction read setup +28.8 ps and hold
++4.9 ps, but ``place4488/A`` at 0.460 ns: ``repair_design`` found 50
+pins under its 25% margin on its own wire estimate and repaired them, but
+not this one, whose routed wire is slower than that estimate. The four
+violations left: an M3 spacing to VSS at (62.24, 14.60) um, an M3 short to
+VSS at (159.45, 88.02) um, and an M6 short of ``net7191`` with a VDD via at
+``u_bank_v0``'s east edge (155.07, 89.55) um.
+
+Finish (4.5 min) and a partial sign-off run on a copy
+(``--only slack,electrical,grid,ir,routing,lvs -j 15``, not recorded)::
+
+    SIGNOFF FAIL gsu_top (not signed off): 2 passed; failed: ir, lvs; open: routing, electrical
+    figures: wire_length_um=2.7906e+05 period_ns=1.176 setup_slack_ns=0.003053 hold_slack_ns=0.004895
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO stage (above)
+     - corner stage
+   * - slack
+     - +9.8 ps, +3.9 ps
+     - +3.1 ps, +4.9 ps: met
+   * - routing
+     - 15 violations, 8 shorts
+     - 4 violations, 2 shorts
+   * - ir
+     - VDD 1.81%, VSS 1.86%
+     - VDD 2.38% at ``u_launch_v1/q[69]``, (142.75, 81.81) um, inside
+       the box: failed (limit 2%, DR-13)
+   * - electrical
+     - ``place4488/A`` 0.44 ns
+     - ``place4488/A`` 0.46 ns
+   * - grid
+     - passed
+     - passed
+   * - lvs
+     - 2 shorts
+     - not traced: "134754 cells differ between the GDS and the
+       database". The GDS of this finish puts ``place5323`` (BUFx3, FS)
+       at y = 59.13 um, its DEF place, where the GDS of the ECO stage's
+       finish, from the same DEF place, puts it 0.27 um (one row) higher;
+       the cause was not found in this session
+
+Decision: the corner stage is not taken into ``make top-final``. Taking
+the rail stacks out of the corner cleared its routing but broke the top's
+IR limit inside the box, so the stacks are needed where the cells are
+densest; the corner needs fewer cells (the fences spread westward, where
+the elbow is empty, judged at global placement by the cover) rather than
+fewer stacks. The slew pin needs a buffer placed on the routed net's own
+extracted slew (a buffer at the middle of the wire from ``wire11000`` to
+``place4488``), which ``repair_design`` does not do. The GDS difference of
+this finish is to be explained before any stage after the ECO stage is
+taken. ``make top-corner`` stays as the record's stage.
 ``make top-final`` still finishes from the ECO stage: the corner stage is
 a separate target until a run of it has been judged.

@@ -75,12 +75,15 @@ the bus plan matches the routed database, all nine scan chains shift, and
 no control output is unknown after reset; the port budgets still miss 33
 times (worst -117.8 ps, `u_bank_h3`).
 
-A second ECO stage for the corner and the slew pin is written
-(`flow/top/eco_corner.tcl`, `make top-corner`): slew repaired again on
-the routed top's extraction with a wider margin, the rail via stacks taken
-out of the corner, and the top routed again in detail. Its first run had
-not finished when these figures were written, so `make top-final` still
-finishes from the ECO stage (runs/top-route-06.rst).
+A second ECO stage for the corner and the slew pin was tried
+(`flow/top/eco_corner.tcl`, `make top-corner`): slew repaired again with a
+wider margin, the rail via stacks taken out of the corner, and the top
+routed again in detail. It cut the routing violations from 15 to 4, but
+a partial sign-off run on it failed the VDD drop inside the corner (2.38%,
+limit 2%), left the slew pin (0.46 ns) and could not trace lvs (its GDS
+puts cells one row from their database places, cause not found). It is
+not part of `make top-final`: the corner needs fewer cells, not fewer
+stacks (runs/top-route-06.rst).
 
 Open: the routing violations in the elbow's corner and at `u_bank_v0`'s
 edge (and the DRC and LVS items they make), the slew pin on the reset to
@@ -94,7 +97,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures come from these commits: the bank's run 7 and its sign-off from
 620f250 with the flow change of a9e46b8 (runs/bank-route-01.rst,
-runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst), run 5, its sign-off before the ECO stage and its partial sign-off after it from d632d3d with the ECO stage of fa10a01 (runs/top-route-05.rst), the whole sign-off run of run 5 after its ECO stage and the own checks on it (flat timing, budgets, bus plan, scan, four-state, layout figures, latency) with the configuration and scripts of aea127f (runs/top-route-06.rst),
+runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst), run 5, its sign-off before the ECO stage and its partial sign-off after it from d632d3d with the ECO stage of fa10a01 (runs/top-route-05.rst), the whole sign-off run of run 5 after its ECO stage and the own checks on it (flat timing, budgets, bus plan, scan, four-state, layout figures, latency) with the configuration and scripts of aea127f, and the corner stage's trial from aca2c78 (runs/top-route-06.rst),
 the top at global placement from e920904 (runs/top-place-02.rst), the top's
 run 3 from 3e8d3a0 (runs/top-route-02.rst) and its whole sign-off run with
 the configuration of 2e47bca, the top's ECO stage and its sign-off run from
