@@ -60,6 +60,7 @@ bank-route: bank-hooks
 
 bank-final: bank-eco
 	$(BANK_ORFS) finish
+	$(BANK_HOME)/flow/scripts/check_merge.sh $(BANK_WORK)/logs/asap7/gsu_bank/entries$(BANK_ENTRIES)/6_1_merge.log
 
 # ECO on the routed bank (bank_eco.tcl): slew repair, the scan_out buffer
 # and setup repair on extracted parasitics, then a detailed route from the
