@@ -35,7 +35,7 @@ TOP_BANK_DB = $(firstword $(wildcard $(foreach stage,$(TOP_BANK_STAGES),$(TOP_BA
 	$(TOP_STANDIN_DB))
 
 .PHONY: bank-abstract top-plan top-synth top-floorplan top-place top-cts top-route \
-	top-eco top-corner top-final top-check top-report top-sources top-ir top-clean
+	top-eco top-touch top-corner top-final top-check top-report top-sources top-ir top-clean
 
 $(TOP_STANDIN_DB): $(TOP_BANK_RESULTS)/1_synth.odb $(TOP_HOME)/flow/top/bank_standin.tcl
 	mkdir -p $(dir $@)
@@ -89,6 +89,7 @@ top-route: top-cts
 
 top-final: top-eco
 	$(TOP_ORFS) finish
+	$(TOP_HOME)/flow/scripts/check_merge.sh $(TOP_WORK)/logs/asap7/gsu_top/$(TOP_VARIANT)/6_1_merge.log
 
 top-check:
 	openroad -python -no_splash -exit -threads $(TOP_THREADS) \
@@ -135,6 +136,20 @@ $(TOP_ECO_DONE): $(TOP_RESULTS)/5_3_fillcell.odb
 	cp -a $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb
 	touch $@
 
+# Touch-up ECO (flow/top/eco_touch.tcl): a buffer halfway along each wire
+# whose end is over the slew limit on the ECO stage's extraction, and a
+# detailed route of only the nets that the ECO stage's last routing report
+# names, with every other wire kept. It reads 5_4_eco.odb and writes
+# 5_route.odb. Not part of top-final: its trial, with the hold buffers moved
+# off the corner's rail stacks, ended with more violations than the ECO
+# stage's 15 (runs/top-route-07.rst).
+TOP_TOUCH_DONE = $(TOP_RESULTS)/5_5_touch.done
+
+$(TOP_TOUCH_DONE): $(TOP_ECO_DONE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/top/eco_touch.tcl RUN_LOG_NAME_STEM=5_5_touch \
+		TOUCH_SPEF=$(TOP_OBJECTS)/5_eco_after.spef TOUCH_DRC=$(TOP_REPORTS)/5_eco_drc.rpt
+	touch $@
+
 # Second ECO: the elbow's corner and the last slew pin
 # (flow/top/eco_corner.tcl). It reads the ECO stage's database, 5_4_eco.odb,
 # and writes 5_route.odb again. Not part of top-final: its run cut the
@@ -152,6 +167,13 @@ top-eco: top-route
 		$(addprefix $(TOP_HOME)/flow/top/,eco.tcl pin_clear.tcl dpl_reach.tcl) -- \
 		'$(TOP_RESULTS)/5_4_eco.done' '$(TOP_RESULTS)/5_route.odb' '$(TOP_RESULTS)/6_*'
 	$(MAKE) --no-print-directory $(TOP_ECO_DONE)
+
+# The touch-up runs again when its scripts' contents change.
+top-touch: top-eco
+	@$(TOP_HOME)/flow/scripts/stamp.sh $(TOP_RESULTS) touch "$(shell grep "^export TOUCH_" $(TOP_CONFIG))" \
+		$(addprefix $(TOP_HOME)/flow/top/,eco_touch.tcl dpl_reach.tcl) -- \
+		'$(TOP_RESULTS)/5_5_touch.done' '$(TOP_RESULTS)/6_*'
+	$(MAKE) --no-print-directory $(TOP_TOUCH_DONE)
 
 # The second ECO runs again when its script or its box (in the config)
 # changes.

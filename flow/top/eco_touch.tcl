@@ -1,0 +1,365 @@
+# Touch-up ECO on the routed top: the last slew pins and the last
+# detailed-routing violations
+# The ECO stage (eco.tcl) leaves a few violations where its detailed route
+# ended (15 on run 5, 12 of them M3 signal wires against the rail via stacks
+# in the elbow's corner) and pins over the slew limit on the routed nets'
+# extraction (place4488/A, 0.44 ns at SS against 0.32, at the end of a
+# 170 um wire), which repair_design, working on its own estimate, does not
+# see (runs/top-route-06.rst). Here each such pin gets a buffer halfway
+# along its wire, judged on the ECO stage's own extraction, and only the
+# nets that the ECO stage's last detailed-routing report names, and the nets
+# that the new buffers cut, lose their wires and are routed again. Every
+# other wire and the rail stacks stay as they are.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+source $::env(TOP_PLAN)/plan.tcl
+source $::env(TOP_ROOT)/flow/top/dpl_reach.tcl
+
+set ::clock_tree_built 1
+source $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+
+set dbu [$block getDbUnitsPerMicron]
+set spef_in $::env(TOUCH_SPEF)
+set drc_in $::env(TOUCH_DRC)
+foreach file [list $spef_in $drc_in] {
+    if {![file readable $file]} {
+        error "top_eco_touch: $file is missing"
+    }
+}
+
+# pins over the slew limit, on the ECO stage's extraction
+# The ECO stage wrote its database first and extracted it afterwards, so
+# this SPEF is the routed database's own. Reading it leaves the wires as
+# they are (extract_parasitics would order them again).
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef_in
+}
+proc ::top_touch_slew_pins {} {
+    set text [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+    set pins {}
+    set header 0
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match -* $line]} {
+            continue
+        }
+        if {$line eq "max slew"} {
+            set header 1
+            continue
+        }
+        if {[regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+            continue
+        }
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+            continue
+        }
+        error "top_eco_touch: unparsed line in the slew report: $line"
+    }
+    if {$pins ne {} && !$header} {
+        error "top_eco_touch: slew violators without the report's header"
+    }
+    return $pins
+}
+set slew_pins [::top_touch_slew_pins]
+puts "top_eco_touch: [llength $slew_pins] pins over the slew limit: $slew_pins"
+
+# nets named by the ECO stage's last detailed-routing report
+set fh [open $drc_in]
+set report [read $fh]
+close $fh
+set violations 0
+set sources 0
+set drc_nets [dict create]
+foreach line [split $report "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+        incr sources
+        foreach src $srcs {
+            if {[regexp {^net:(.+)$} $src -> name] && $name ni {VDD VSS}} {
+                dict set drc_nets $name 1
+            }
+        }
+    } elseif {![regexp {^\s*(bbox = .*|comment:.*|)$} $line]} {
+        error "top_eco_touch: unparsed line in $drc_in: $line"
+    }
+}
+if {$violations != $sources} {
+    error "top_eco_touch: $violations violations but $sources source lines in $drc_in"
+}
+puts "top_eco_touch: $violations violations in $drc_in, [dict size $drc_nets] signal nets"
+
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M7 $::env(TOP_GRT_ADJUST)
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental
+
+# a buffer halfway between each slew pin and its driver
+set touched_nets [dict create]
+array set new_buffers {}
+set index 0
+foreach pin_name $slew_pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "top_eco_touch: no pin $pin_name"
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq ""} {
+        error "top_eco_touch: the net of $pin_name has no driving cell"
+    }
+    set dbox [[$driver getInst] getBBox]
+    set lbox [[$iterm getInst] getBBox]
+    set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+    set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+    set lx [expr {([$lbox xMin] + [$lbox xMax]) / 2}]
+    set ly [expr {([$lbox yMin] + [$lbox yMax]) / 2}]
+    set x [expr {($dx + $lx) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly) / 2.0 / $dbu}]
+    set net_name [$net getName]
+    insert_buffer -buffer_cell $::env(TOUCH_BUFFER) -net $net_name -location [list $x $y] \
+        -buffer_name touch_slew_$index -net_name touch_slew_net_$index
+    # insert_buffer may append a number to the names it is given
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![info exists before([$inst getName])] && ![info exists new_buffers([$inst getName])]} {
+            lappend added $inst
+        }
+    }
+    if {[llength $added] != 1} {
+        error "top_eco_touch: [llength $added] cells added for $pin_name, expected one"
+    }
+    set buffer [lindex $added 0]
+    set new_buffers([$buffer getName]) 1
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+            dict set touched_nets [[$iterm getNet] getName] 1
+        }
+    }
+    puts [format "top_eco_touch: %s on %s, %.1f um from its driver, buffer at (%.2f, %.2f)" \
+        $pin_name $net_name [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}] $x $y]
+    incr index
+}
+
+# hold buffers off the rail stacks
+# In the elbow's corner the ECO stage's hold repair left about thirty
+# buffers within a micron of the VDD stack at x = 151.2 um, among the launch
+# flops, and the router's last violations there are M3 wires against that
+# stack (runs/top-route-07.rst). The grid needs the stack: with its vias
+# taken out there, the drop estimate read 2.70% for VDD. So the hold
+# buffers that stand within TOUCH_SPREAD_HALF um of a stack column in
+# TOUCH_SPREAD_BOX move off it, and only they and the new buffers may move.
+# The legalizer neither moved a legal cell off a placement blockage over
+# the strips nor kept the cells it moved out of one, and a buffer put past
+# the strip's edge went back to the site it had left (all seen on this
+# stage's first trials). So each buffer is put on the first site past the
+# nearer edge of its strip, the free sites inside the strips are taken by
+# locked filler cells while the legalizer runs, and none may end within
+# half that distance of the column.
+lassign [lmap v $::env(TOUCH_SPREAD_BOX) {expr {round($v * $dbu)}}] sx1 sy1 sx2 sy2
+set half [expr {round($::env(TOUCH_SPREAD_HALF) * $dbu)}]
+set columns [dict create]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            if {[[$via getBottomLayer] getName] ne "M2"} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x >= $sx1 && $x <= $sx2 && $y >= $sy1 && $y <= $sy2} {
+                dict set columns $x $net_name
+            }
+        }
+    }
+}
+if {[dict size $columns] == 0} {
+    error "top_eco_touch: no rail stack in $::env(TOUCH_SPREAD_BOX)"
+}
+set strips {}
+set cores {}
+foreach x [lsort -integer [dict keys $columns]] {
+    lappend strips [list [expr {$x - $half}] $sy1 [expr {$x + $half}] $sy2]
+    lappend cores [list [expr {$x - $half / 2}] $sy1 [expr {$x + $half / 2}] $sy2]
+    puts [format "top_eco_touch: %s stack column at x = %.2f um" [dict get $columns $x] [expr {double($x) / $dbu}]]
+}
+set row [lindex [$block getRows] 0]
+set site_x0 [lindex [$row getOrigin] 0]
+set site_w [[$row getSite] getWidth]
+set spread [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set b [$inst getBBox]
+    foreach strip $strips {
+        lassign $strip x1 y1 x2 y2
+        if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+            dict set spread [$inst getName] 1
+            set width [expr {[$b xMax] - [$b xMin]}]
+            if {([$b xMin] + [$b xMax]) / 2 < ($x1 + $x2) / 2} {
+                set nx [expr {$site_x0 + (($x1 - $width - $site_x0) / $site_w) * $site_w}]
+            } else {
+                set nx [expr {$site_x0 + (($x2 - $site_x0 + $site_w - 1) / $site_w) * $site_w}]
+            }
+            $inst setLocation $nx [$b yMin]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                    dict set touched_nets [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
+}
+puts "top_eco_touch: [dict size $spread] hold buffers on [llength $strips] stack columns move"
+
+# fillers on the strips' free sites, for the legalizer's run only
+set present [dict create]
+foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+}
+filler_placement $::env(FILL_CELLS)
+set holders {}
+foreach inst [$block getInsts] {
+    if {[dict exists $present [$inst getName]]} {
+        continue
+    }
+    set b [$inst getBBox]
+    set inside 0
+    foreach strip $strips {
+        lassign $strip x1 y1 x2 y2
+        if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+            set inside 1
+        }
+    }
+    if {$inside} {
+        $inst setPlacementStatus LOCKED
+        lappend holders $inst
+    } else {
+        odb::dbInst_destroy $inst
+    }
+}
+puts "top_eco_touch: [llength $holders] fillers hold the strips' free sites"
+
+# legalizing: only the new buffers and those hold buffers may move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"
+            && ![dict exists $spread [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $holders {
+    odb::dbInst_destroy $inst
+}
+check_placement -verbose
+set far 0
+set sum 0
+foreach name [dict keys $spread] {
+    set inst [$block findInst $name]
+    lassign [lindex $before($name) 0] ox oy
+    lassign [$inst getLocation] nx ny
+    set far [expr {max($far, abs($nx - $ox) + abs($ny - $oy))}]
+    set sum [expr {$sum + abs($nx - $ox) + abs($ny - $oy)}]
+}
+puts [format "top_eco_touch: hold buffers moved %.2f um on average, %.2f um at most" \
+    [expr {double($sum) / max(1, [dict size $spread]) / $dbu}] [expr {double($far) / $dbu}]]
+foreach name [dict keys $spread] {
+    set inst [$block findInst $name]
+    set b [$inst getBBox]
+    foreach strip $cores {
+        lassign $strip x1 y1 x2 y2
+        if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+            error [format "top_eco_touch: %s is still on a stack column, at x = %.3f to %.3f um, strip %.3f to %.3f um" \
+                $name [expr {double([$b xMin]) / $dbu}] [expr {double([$b xMax]) / $dbu}] \
+                [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}]]
+        }
+    }
+}
+foreach name [array names new_buffers] {
+    lassign [[$block findInst $name] getLocation] ix iy
+    puts [format "top_eco_touch: %s placed at (%.2f, %.2f)" $name \
+        [expr {double($ix) / $dbu}] [expr {double($iy) / $dbu}]]
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && ![dict exists $spread $name]
+            && $before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        error "top_eco_touch: $name moved"
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_touch.rpt
+
+# the wires that go
+set destroyed 0
+foreach name [concat [dict keys $drc_nets] [dict keys $touched_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        # the database keeps a bus bit's brackets escaped
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "top_eco_touch: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "top_eco_touch: wires of $destroyed nets removed"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_touch_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_touch.log -verbose 1 -drc_report_iter_step 5]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -droute_end_iter $::env(TOUCH_ROUTE_END_ITERATION)
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# the result on its own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_touch_after.spef
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set left [::top_touch_slew_pins]
+puts "top_eco_touch: [llength $left] pins over the slew limit after the stage: $left"
