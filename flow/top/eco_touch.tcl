@@ -22,8 +22,11 @@ set_propagated_clock [all_clocks]
 
 set dbu [$block getDbUnitsPerMicron]
 set spef_in $::env(TOUCH_SPEF)
-set drc_in $::env(TOUCH_DRC)
-foreach file [list $spef_in $drc_in] {
+# Both of these may be empty: no net is then routed again for the report,
+# and no hold buffer moves.
+set drc_in [expr {[info exists ::env(TOUCH_DRC)] ? $::env(TOUCH_DRC) : ""}]
+set spread_box [expr {[info exists ::env(TOUCH_SPREAD_BOX)] ? $::env(TOUCH_SPREAD_BOX) : ""}]
+foreach file [concat [list $spef_in] [expr {$drc_in eq "" ? {} : [list $drc_in]}]] {
     if {![file readable $file]} {
         error "top_eco_touch: $file is missing"
     }
@@ -67,30 +70,34 @@ set slew_pins [::top_touch_slew_pins]
 puts "top_eco_touch: [llength $slew_pins] pins over the slew limit: $slew_pins"
 
 # nets named by the ECO stage's last detailed-routing report
-set fh [open $drc_in]
-set report [read $fh]
-close $fh
-set violations 0
-set sources 0
 set drc_nets [dict create]
-foreach line [split $report "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr violations
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
-        incr sources
-        foreach src $srcs {
-            if {[regexp {^net:(.+)$} $src -> name] && $name ni {VDD VSS}} {
-                dict set drc_nets $name 1
+if {$drc_in eq ""} {
+    puts "top_eco_touch: no routing report given, no net routed again for one"
+} else {
+    set fh [open $drc_in]
+    set report [read $fh]
+    close $fh
+    set violations 0
+    set sources 0
+    foreach line [split $report "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+            incr sources
+            foreach src $srcs {
+                if {[regexp {^net:(.+)$} $src -> name] && $name ni {VDD VSS}} {
+                    dict set drc_nets $name 1
+                }
             }
+        } elseif {![regexp {^\s*(bbox = .*|comment:.*|)$} $line]} {
+            error "top_eco_touch: unparsed line in $drc_in: $line"
         }
-    } elseif {![regexp {^\s*(bbox = .*|comment:.*|)$} $line]} {
-        error "top_eco_touch: unparsed line in $drc_in: $line"
     }
+    if {$violations != $sources} {
+        error "top_eco_touch: $violations violations but $sources source lines in $drc_in"
+    }
+    puts "top_eco_touch: $violations violations in $drc_in, [dict size $drc_nets] signal nets"
 }
-if {$violations != $sources} {
-    error "top_eco_touch: $violations violations but $sources source lines in $drc_in"
-}
-puts "top_eco_touch: $violations violations in $drc_in, [dict size $drc_nets] signal nets"
 
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -170,94 +177,98 @@ foreach pin_name $slew_pins {
 # nearer edge of its strip, the free sites inside the strips are taken by
 # locked filler cells while the legalizer runs, and none may end within
 # half that distance of the column.
-lassign [lmap v $::env(TOUCH_SPREAD_BOX) {expr {round($v * $dbu)}}] sx1 sy1 sx2 sy2
-set half [expr {round($::env(TOUCH_SPREAD_HALF) * $dbu)}]
-set columns [dict create]
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} {
-                continue
-            }
-            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-            if {[[$via getBottomLayer] getName] ne "M2"} {
-                continue
-            }
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x >= $sx1 && $x <= $sx2 && $y >= $sy1 && $y <= $sy2} {
-                dict set columns $x $net_name
-            }
-        }
-    }
-}
-if {[dict size $columns] == 0} {
-    error "top_eco_touch: no rail stack in $::env(TOUCH_SPREAD_BOX)"
-}
 set strips {}
 set cores {}
-foreach x [lsort -integer [dict keys $columns]] {
-    lappend strips [list [expr {$x - $half}] $sy1 [expr {$x + $half}] $sy2]
-    lappend cores [list [expr {$x - $half / 2}] $sy1 [expr {$x + $half / 2}] $sy2]
-    puts [format "top_eco_touch: %s stack column at x = %.2f um" [dict get $columns $x] [expr {double($x) / $dbu}]]
-}
-set row [lindex [$block getRows] 0]
-set site_x0 [lindex [$row getOrigin] 0]
-set site_w [[$row getSite] getWidth]
 set spread [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    set b [$inst getBBox]
-    foreach strip $strips {
-        lassign $strip x1 y1 x2 y2
-        if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
-            dict set spread [$inst getName] 1
-            set width [expr {[$b xMax] - [$b xMin]}]
-            if {([$b xMin] + [$b xMax]) / 2 < ($x1 + $x2) / 2} {
-                set nx [expr {$site_x0 + (($x1 - $width - $site_x0) / $site_w) * $site_w}]
-            } else {
-                set nx [expr {$site_x0 + (($x2 - $site_x0 + $site_w - 1) / $site_w) * $site_w}]
-            }
-            $inst setLocation $nx [$b yMin]
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-                    dict set touched_nets [[$iterm getNet] getName] 1
+set holders {}
+if {$spread_box eq ""} {
+    puts "top_eco_touch: no spread box given, no hold buffer moves"
+} else {
+    lassign [lmap v $spread_box {expr {round($v * $dbu)}}] sx1 sy1 sx2 sy2
+    set half [expr {round($::env(TOUCH_SPREAD_HALF) * $dbu)}]
+    set columns [dict create]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[[$via getBottomLayer] getName] ne "M2"} {
+                    continue
+                }
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$x >= $sx1 && $x <= $sx2 && $y >= $sy1 && $y <= $sy2} {
+                    dict set columns $x $net_name
                 }
             }
         }
     }
-}
-puts "top_eco_touch: [dict size $spread] hold buffers on [llength $strips] stack columns move"
-
-# fillers on the strips' free sites, for the legalizer's run only
-set present [dict create]
-foreach inst [$block getInsts] {
-    dict set present [$inst getName] 1
-}
-filler_placement $::env(FILL_CELLS)
-set holders {}
-foreach inst [$block getInsts] {
-    if {[dict exists $present [$inst getName]]} {
-        continue
+    if {[dict size $columns] == 0} {
+        error "top_eco_touch: no rail stack in $spread_box"
     }
-    set b [$inst getBBox]
-    set inside 0
-    foreach strip $strips {
-        lassign $strip x1 y1 x2 y2
-        if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
-            set inside 1
+    foreach x [lsort -integer [dict keys $columns]] {
+        lappend strips [list [expr {$x - $half}] $sy1 [expr {$x + $half}] $sy2]
+        lappend cores [list [expr {$x - $half / 2}] $sy1 [expr {$x + $half / 2}] $sy2]
+        puts [format "top_eco_touch: %s stack column at x = %.2f um" [dict get $columns $x] [expr {double($x) / $dbu}]]
+    }
+    set row [lindex [$block getRows] 0]
+    set site_x0 [lindex [$row getOrigin] 0]
+    set site_w [[$row getSite] getWidth]
+    foreach inst [$block getInsts] {
+        if {![regexp {(^|/)hold[0-9]+$} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set b [$inst getBBox]
+        foreach strip $strips {
+            lassign $strip x1 y1 x2 y2
+            if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+                dict set spread [$inst getName] 1
+                set width [expr {[$b xMax] - [$b xMin]}]
+                if {([$b xMin] + [$b xMax]) / 2 < ($x1 + $x2) / 2} {
+                    set nx [expr {$site_x0 + (($x1 - $width - $site_x0) / $site_w) * $site_w}]
+                } else {
+                    set nx [expr {$site_x0 + (($x2 - $site_x0 + $site_w - 1) / $site_w) * $site_w}]
+                }
+                $inst setLocation $nx [$b yMin]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                        dict set touched_nets [[$iterm getNet] getName] 1
+                    }
+                }
+            }
         }
     }
-    if {$inside} {
-        $inst setPlacementStatus LOCKED
-        lappend holders $inst
-    } else {
-        odb::dbInst_destroy $inst
+    puts "top_eco_touch: [dict size $spread] hold buffers on [llength $strips] stack columns move"
+
+    # fillers on the strips' free sites, for the legalizer's run only
+    set present [dict create]
+    foreach inst [$block getInsts] {
+        dict set present [$inst getName] 1
     }
+    filler_placement $::env(FILL_CELLS)
+    foreach inst [$block getInsts] {
+        if {[dict exists $present [$inst getName]]} {
+            continue
+        }
+        set b [$inst getBBox]
+        set inside 0
+        foreach strip $strips {
+            lassign $strip x1 y1 x2 y2
+            if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+                set inside 1
+            }
+        }
+        if {$inside} {
+            $inst setPlacementStatus LOCKED
+            lappend holders $inst
+        } else {
+            odb::dbInst_destroy $inst
+        }
+    }
+    puts "top_eco_touch: [llength $holders] fillers hold the strips' free sites"
 }
-puts "top_eco_touch: [llength $holders] fillers hold the strips' free sites"
 
 # legalizing: only the new buffers and those hold buffers may move
 set locked {}
