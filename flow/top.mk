@@ -35,7 +35,7 @@ TOP_BANK_DB = $(firstword $(wildcard $(foreach stage,$(TOP_BANK_STAGES),$(TOP_BA
 	$(TOP_STANDIN_DB))
 
 .PHONY: bank-abstract top-plan top-synth top-floorplan top-place top-cts top-route \
-	top-eco top-touch top-corner top-final top-check top-report top-sources top-ir top-clean
+	top-eco top-touch top-final top-check top-report top-sources top-ir top-clean
 
 $(TOP_STANDIN_DB): $(TOP_BANK_RESULTS)/1_synth.odb $(TOP_HOME)/flow/top/bank_standin.tcl
 	mkdir -p $(dir $@)
@@ -150,35 +150,9 @@ $(TOP_TOUCH_DONE): $(TOP_ECO_DONE)
 		TOUCH_SPEF=$(TOP_OBJECTS)/5_eco_after.spef TOUCH_DRC=$(TOP_REPORTS)/5_eco_drc.rpt
 	touch $@
 
-# Second ECO: the elbow's corner and the last slew pin
-# (flow/top/eco_corner.tcl). It reads the ECO stage's database, 5_4_eco.odb,
-# and writes 5_route.odb again. Not part of top-final: its run cut the
-# routing violations from 15 to 4 but raised the VDD drop to 2.38% inside
-# its box (limit 2%) and left the slew pin (runs/top-route-06.rst).
-TOP_CORNER_DONE = $(TOP_RESULTS)/5_5_corner.done
-
-$(TOP_CORNER_DONE): $(TOP_ECO_DONE)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/top/eco_corner.tcl RUN_LOG_NAME_STEM=5_5_corner
-	touch $@
-
-# The ECO runs again when its scripts' contents change, not their dates.
-top-eco: top-route
-	@$(TOP_HOME)/flow/scripts/stamp.sh $(TOP_RESULTS) eco "" \
-		$(addprefix $(TOP_HOME)/flow/top/,eco.tcl pin_clear.tcl dpl_reach.tcl) -- \
-		'$(TOP_RESULTS)/5_4_eco.done' '$(TOP_RESULTS)/5_route.odb' '$(TOP_RESULTS)/6_*'
-	$(MAKE) --no-print-directory $(TOP_ECO_DONE)
-
 # The touch-up runs again when its scripts' contents change.
 top-touch: top-eco
 	@$(TOP_HOME)/flow/scripts/stamp.sh $(TOP_RESULTS) touch "$(shell grep "^export TOUCH_" $(TOP_CONFIG))" \
 		$(addprefix $(TOP_HOME)/flow/top/,eco_touch.tcl dpl_reach.tcl) -- \
 		'$(TOP_RESULTS)/5_5_touch.done' '$(TOP_RESULTS)/6_*'
 	$(MAKE) --no-print-directory $(TOP_TOUCH_DONE)
-
-# The second ECO runs again when its script or its box (in the config)
-# changes.
-top-corner: top-eco
-	@$(TOP_HOME)/flow/scripts/stamp.sh $(TOP_RESULTS) corner "$(shell grep "^export TOP_CORNER_BOX" $(TOP_CONFIG))" \
-		$(addprefix $(TOP_HOME)/flow/top/,eco_corner.tcl dpl_reach.tcl) -- \
-		'$(TOP_RESULTS)/5_5_corner.done' '$(TOP_RESULTS)/6_*'
-	$(MAKE) --no-print-directory $(TOP_CORNER_DONE)

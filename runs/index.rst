@@ -267,3 +267,19 @@ reaches global and detailed routing.
      - 0
      - 4 in the router and at sign-off; VDD drop 2.38%
      - not read
+   * - `top-route-07 <top-route-07.rst>`_, run 5 with the touch-up stage after the ECO stage, routing report nets only (stopped in its sixth iteration, not taken)
+     - detailed route (trial)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 46 in the router after five iterations
+     - not read
+   * - `top-route-07 <top-route-07.rst>`_, run 5 with the touch-up stage, 79 hold buffers moved off the corner's rail stacks (not taken)
+     - detailed route (trial)
+     - +36.1 (flow's extraction)
+     - 0
+     - -2.4 (flow's extraction)
+     - not read
+     - 31 in the router
+     - not read

@@ -138,3 +138,7 @@ paths into them from the delay registers judged as well), a tighter leaf
 skew in the corner, and the launch and input fences spread westward,
 judged at global placement by the cover, need the top to be built again
 from its tree; that did not fit this session.
+
+The corner stage of top-route-06 (``flow/top/eco_corner.tcl``, ``make
+top-corner``, ``TOP_CORNER_BOX``) was removed from the tree with this
+record; its script stands at commit bfaff85.

@@ -122,10 +122,6 @@ export TOUCH_BUFFER = BUFx12f_ASAP7_75t_R
 # Hold buffers move off the rail stack columns in this box (um).
 export TOUCH_SPREAD_BOX = 146.0 76.5 155.2 84.0
 export TOUCH_SPREAD_HALF = 0.8
-# The second ECO stage (eco_corner.tcl) takes the rail via stacks out of
-# this box (um, x1 y1 x2 y2) in the elbow's corner, where run 5 kept 12
-# M3 violations against them after the ECO stage (runs/top-route-05.rst).
-export TOP_CORNER_BOX ?= 139.0 76.5 152.5 84.0
 
 # final
 # M8 and M9 carry only the power mesh, and the platform gives them no
