@@ -87,7 +87,7 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) route
 
-top-final: top-eco
+top-final: top-touch
 	$(TOP_ORFS) finish
 	$(TOP_HOME)/flow/scripts/check_merge.sh $(TOP_WORK)/logs/asap7/gsu_top/$(TOP_VARIANT)/6_1_merge.log
 
@@ -138,16 +138,17 @@ $(TOP_ECO_DONE): $(TOP_RESULTS)/5_3_fillcell.odb
 
 # Touch-up ECO (flow/top/eco_touch.tcl): a buffer halfway along each wire
 # whose end is over the slew limit on the ECO stage's extraction, and a
-# detailed route of only the nets that the ECO stage's last routing report
-# names, with every other wire kept. It reads 5_4_eco.odb and writes
-# 5_route.odb. Not part of top-final: its trial, with the hold buffers moved
-# off the corner's rail stacks, ended with more violations than the ECO
-# stage's 15 (runs/top-route-07.rst).
+# detailed route of the nets it cuts, with every other wire kept. It reads
+# 5_4_eco.odb and writes 5_route.odb, which the finish stage reads. Its
+# trials that also routed again the nets of the ECO stage's last routing
+# report, or moved hold buffers off the corner's rail stacks, ended with
+# more violations (runs/top-route-07.rst); the script can still do both
+# (TOUCH_DRC, TOUCH_SPREAD_BOX).
 TOP_TOUCH_DONE = $(TOP_RESULTS)/5_5_touch.done
 
 $(TOP_TOUCH_DONE): $(TOP_ECO_DONE)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/top/eco_touch.tcl RUN_LOG_NAME_STEM=5_5_touch \
-		TOUCH_SPEF=$(TOP_OBJECTS)/5_eco_after.spef TOUCH_DRC=$(TOP_REPORTS)/5_eco_drc.rpt
+		TOUCH_SPEF=$(TOP_OBJECTS)/5_eco_after.spef
 	touch $@
 
 # The touch-up runs again when its scripts' contents change.

@@ -283,3 +283,11 @@ reaches global and detailed routing.
      - not read
      - 31 in the router
      - not read
+   * - `top-route-07 <top-route-07.rst>`_, run 5 with the touch-up stage (slew buffer only) after the ECO stage, partial sign-off (taken into ``make top-final``)
+     - GDS, sign-off (partial)
+     - +9.6 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - not read
+     - 16 in the router; 15 routing and 2 LVS shorts at sign-off; no slew pin
+     - not read

@@ -1,5 +1,5 @@
-Run 5 after the ECO stage: the GDS row offset, the touch-up stage
-==================================================================
+Run 5: the GDS row offset, the touch-up stage
+==============================================
 
 The database is run 5 after its ECO stage (runs/top-route-05.rst,
 top-route-06.rst), unchanged. Every trial here ran on a copy of its work
@@ -52,7 +52,7 @@ The midpoint of ``place4488``'s wire, (240.68, 39.15) um, lies on
 ``u_bank_h0``; the legalizer put the buffer in the south spine at (240.68,
 78.84) um, 39.7 um away. Slew, from the stage's own extraction at its end:
 ``place4488/A`` was the only pin over the limit before and no pin is over
-it after, in both trials that ended.
+it after, in each of the trials that ended.
 
 The detailed router, given a routed database with a few nets unrouted,
 keeps the other wires: its first iteration found 413 violations (the ECO
@@ -122,6 +122,61 @@ extraction read setup +36.1 ps and hold -2.4 ps (its input read +36.5
 and -2.3 ps on the same engine). The trial is not taken: it moved the
 corner's crowding 12 um west and ended with twice the ECO stage's 15
 violations. Its script is at commit 26c7d68.
+
+Third trial, taken (slew buffer only, its nets routed again, up to four
+iterations; ``TOUCH_DRC`` and ``TOUCH_SPREAD_BOX`` unset). The global
+router's incremental pass removed the old wire of ``net10999`` itself
+("wires of 0 nets removed" after it). Violations by iteration::
+
+    0: 191   1: 142   2: 142   3: 16
+
+41 min of detailed routing on 12 threads. The 16 are the ECO stage's 15
+at the same places (the M6 short of ``net7563`` now against a VSS via at
+y = 121.47 um) and one new M2 spacing between VSS and
+``clknet_1_1_0_clk_regs`` at (156.69, 85.33) um. The stage's extraction
+read setup +36.3 ps and hold -2.2 ps (input +36.5 and -2.3 ps) and no pin
+over the slew limit.
+
+Finish (6 min on 8 threads; ``check_merge.sh``: clean) and a partial
+sign-off run on the copy (``--only slack,electrical,grid,ir,routing,lvs
+-j 8``, 20 min, not recorded)::
+
+    SIGNOFF FAIL gsu_top (not signed off): 3 passed; failed: electrical; open: routing, lvs
+    figures: wire_length_um=2.7878e+05 period_ns=1.176 setup_slack_ns=0.009648 hold_slack_ns=0.00476
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ECO stage (top-route-06, whole run)
+     - touch-up stage
+   * - slack
+     - setup +9.8 ps, hold +3.9 ps
+     - setup +9.6 ps, hold +4.8 ps (func FF), met in both modes at every
+       corner
+   * - electrical
+     - ``place4488/A`` 0.44 ns
+     - no pin over a limit; the check failed only on the pending row
+       ``gsu_top:electrical:slew/*``, which it asks to remove (removed)
+   * - ir, grid
+     - VDD 1.81%, VSS 1.86%; passed
+     - worst 1.86%; passed
+   * - routing
+     - 15: M3 shorts 7, M3 spacings 5, M2 spacing 1, M6 short 2 (8
+       shorts)
+     - the same 15 at the same places (the router's new M2 spacing is
+       not among sign-off's items)
+   * - lvs
+     - 2 shorts
+     - the same 2 shorts
+
+The stage is taken: ``make top-final`` now finishes from it
+(``TOUCH_ROUTE_END_ITERATION = 3``), and the results of the copy went into
+``build/topflow`` with the stage's stamp, after which ``make top-final
+TOP_THREADS=12`` streamed the GDS again in place from the same DEF (merge
+check clean) and rebuilt nothing else. The
+routing, lvs and electrical rows of ``signoff/pending`` were updated to this
+database and the slew row removed.
 
 Conclusion
 ----------

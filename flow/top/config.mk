@@ -111,17 +111,12 @@ export DETAILED_ROUTE_END_ITERATION = 8
 # The ECO stage (eco.tcl) routes the top again with the pins clear of the
 # straps, so its router gets twice the iterations.
 export ECO_ROUTE_END_ITERATION = 16
-# The touch-up ECO stage (eco_touch.tcl) routes again only the nets that
-# the ECO stage's last report names and the nets of its slew buffers; the
-# buffer halfway along a wire that the slew report names.
-# Its first trial reached 46 violations in six iterations, nearly all at
-# the VDD stack of x = 151.2 um, and later iterations take ten minutes or
-# more each (runs/top-route-07.rst).
-export TOUCH_ROUTE_END_ITERATION = 10
+# The touch-up ECO stage (eco_touch.tcl) routes again the nets its slew
+# buffers cut. The router still visits the whole top in its first two
+# iterations and disturbs the elbow's corner; four iterations took it back
+# to 16 violations in 41 minutes on 12 threads (runs/top-route-07.rst).
+export TOUCH_ROUTE_END_ITERATION = 3
 export TOUCH_BUFFER = BUFx12f_ASAP7_75t_R
-# Hold buffers move off the rail stack columns in this box (um).
-export TOUCH_SPREAD_BOX = 146.0 76.5 155.2 84.0
-export TOUCH_SPREAD_HALF = 0.8
 
 # final
 # M8 and M9 carry only the power mesh, and the platform gives them no

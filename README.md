@@ -19,77 +19,61 @@ files with the logic columns between facing pairs and the central band.
 
 ## Status
 
-The design is **not signed off** as a whole. The bank is: rebuilt from
-its sources with its ECO stage, which is now part of `make bank-final`, it
-reads **SIGNOFF PASS** with 27 checks passed (setup +19.8 ps, hold +7.3 ps,
-IR drop 0.33%, no DRC, LVS or routing violation; runs/bank-route-01.rst,
-run 7).
+The design is **not signed off** as a whole.
 
-The top's run 3 had its first whole `signoff run`: SIGNOFF FAIL with 16
-checks passed (runs/top-route-03.rst). Its configuration has since gained
-the clock-domain crossings, the ignored record byte, a split register and
-the scan ports' func budgets, and structure, crossings, sdc, equiv and rtl
-then pass on that database. The top's ECO stage, now part of
-`make top-final`, moves nine gradient pins off a strap's via stack, buffers
-the scan outputs, repairs slew and hold on extracted parasitics, empties the
-elbow's bottom row (whose VSS rail had no via to the grid) and routes the
-top again. After it the top reads hold -4.0 ps FF and -13.3 ps SS (was
--36.3 and -12.4), one short at `u_bank_v0`'s edge (was 23 routing
-violations), one pin of 0.373 ns slew, the grid in one piece, and SIGNOFF
-FAIL with 22 checks passed (setup +59.0 ps) (runs/top-route-03.rst, runs/gsu_top_final.png). With VSS in one
-piece its drop is judged for the first time and reads 40.2% at the south
-arm's top edge, where the straps have no via to the edge rail.
+The bank is: `make bank-final` (with its ECO stage) reads **SIGNOFF PASS**
+with 27 checks passed: setup +19.8 ps, hold +7.3 ps, IR drop 0.33%, no DRC,
+LVS or routing violation (runs/bank-route-01.rst, run 7).
 
-The top's grid was redrawn for its IR drop (DR-13): M7 straps every
-5.4 um, M8 and M9 straps of 2 um every 6.25 um, each bump feeding the straps
-under its pad, and vias on the rails beside the banks and under the notch.
-Sign-off's `ir` check needs routed nets, so the grid was judged on the
-placed top with `make top-ir`, an estimate of our own that read 5.27% on
-the old grid (sign-off 5.19%) and reads 1.88% (VDD) and 1.87% (VSS) on the
-new one (runs/top-grid-01.rst). The top was rebuilt on that grid and the
-signed-off bank (runs/top-route-04.rst). A rail via stack on every M7
-strap left 16 overflows at the elbow's corner and stopped global routing;
-with the stacks thinned in the elbow (`flow/top/rail_stacks.tcl`) one
-overflow was left, at the foot of the west spine beside `u_bank_v0`'s
-south-east corner, where the west arm's buses turn up the spine. With the
-global router holding back 10% of M2 to M7 instead of 15%
-(`TOP_GRT_ADJUST`), run 5 routed globally with no overflow and passed both
-incremental routes (runs/top-route-05.rst). Its detailed route ended with
-119 violations, nearly all in the elbow's corner under `u_bank_v0`, where
-the launch and input fences meet and the cells cover up to 76% of the
-area. A whole `signoff run` of that route before the ECO stage (on a copy,
-`-D topflow=`) read the top's VDD drop at 1.81% (limit 2%), the first
-sign-off figure on the new grid; VSS was not judged, since the elbow's
-bottom row, which the ECO stage empties, is still cut off from the grid.
-After the ECO stage (15 violations left by its router, all in that corner
-and at `u_bank_v0`'s edge), a whole sign-off run of run 5 (`--record`,
-drc included) reads **SIGNOFF OPEN**, 25 checks passed, open only on items
-with a pending row: setup +9.8 ps and hold +3.9 ps, met in every mode and
-corner; IR drop VDD 1.81% and VSS 1.86%, met on both rails (DR-13); the
-grid in one piece; the corner's 15 routing violations (2 shorts in lvs),
-2 DRC markers of the M6 short at `u_bank_v0`'s edge, and one slew pin,
-0.44 ns on the reset to `u_bank_h3` (runs/top-route-06.rst,
-runs/gsu_top_final.png). On the same database flat timing across the
-hierarchy is met in every mode and corner (worst hold +3.9 ps, func fast),
-the bus plan matches the routed database, all nine scan chains shift, and
-no control output is unknown after reset; the port budgets still miss 33
-times (worst -117.8 ps, `u_bank_h3`).
+The top, as `make top-final` now builds it (run 5 with its ECO stage and
+the touch-up stage), was judged by a partial `signoff run` (slack,
+electrical, grid, ir, routing, lvs; runs/top-route-07.rst):
 
-A second ECO stage for the corner and the slew pin was tried
-(`flow/top/eco_corner.tcl`, `make top-corner`): slew repaired again with a
-wider margin, the rail via stacks taken out of the corner, and the top
-routed again in detail. It cut the routing violations from 15 to 4, but
-a partial sign-off run on it failed the VDD drop inside the corner (2.38%,
-limit 2%), left the slew pin (0.46 ns) and could not trace lvs (its GDS
-puts cells one row from their database places, cause not found). It is
-not part of `make top-final`: the corner needs fewer cells, not fewer
-stacks (runs/top-route-06.rst).
+- met: setup +9.6 ps and hold +4.8 ps in both modes at every corner; no
+  pin over a slew or capacitance limit; IR drop at most 1.86%
+  (limit 2%, DR-13); the grid in one piece;
+- open: 15 detailed-routing violations, 11 of them in the elbow's corner
+  (x = 140.4 to 151.5 um, y = 77.8 to 82.4 um) against the rail via
+  stacks, 3 at `u_bank_v0`'s east edge and one M3 spacing at (83.7, 31.3)
+  um, with the 2 LVS shorts they make.
 
-Open: the routing violations in the elbow's corner and at `u_bank_v0`'s
-edge (and the DRC and LVS items they make), the slew pin on the reset to
-`u_bank_h3`, and the port budgets. Each item has its row in
-`signoff/pending`, and the routing runs are in runs/top-route-04.rst to
-runs/top-route-06.rst.
+Its drc has not been judged yet. The last whole sign-off run (drc
+included), on the same run before the touch-up stage, read **SIGNOFF
+OPEN** with 25 checks passed and open only on items with a pending row:
+the same 15 routing violations and 2 LVS shorts, 2 DRC markers
+(M6.AUX.3) of the M6 short at `u_bank_v0`'s edge, and the slew pin that the
+touch-up stage has since removed (`place4488/A`, 0.44 ns at SS against
+0.32, at the end of a 170 um wire over `u_bank_h0`) (runs/top-route-06.rst).
+
+On the database before the touch-up stage the project's own checks read: flat timing across the
+hierarchy met in every mode and corner (worst hold +3.9 ps, func fast), the
+bus plan matching the routed database (0 mismatches), 9 of 9 scan chains
+shifting, no control output unknown after reset, and 33 port budget misses
+(worst -117.8 ps, `u_bank_h3`).
+
+Why the corner stays open, from three trials after the ECO stage on copies
+of its database (runs/top-route-06.rst, runs/top-route-07.rst): taking the
+rail via stacks out of the corner cleared its routing but raised the VDD
+drop there to 2.38% (sign-off), and our own estimate reads 2.70% with only
+the one stack column at x = 151.2 um taken out, so the stacks stay; moving
+the 79 hold buffers that stood on the corner's stack columns moved the
+violations with them (31 left, at the next columns west). The corner holds
+546 hold buffers, most on paths from the launch registers to the spine
+stations, which are clocked 119 to 141 ps later and have over 800 ps of
+setup slack. The next step is a later clock on the launch registers and
+wider launch and input fences, judged at the tree and at global placement;
+it needs the top built again from its tree.
+
+The touch-up stage (`flow/top/eco_touch.tcl`, part of `make top-final`)
+puts a buffer halfway along each wire over the slew limit, judged on the
+routed database's own extraction, and routes again only the nets it cuts.
+Its two trials that also rerouted the corner's nets ended with 46 and 31
+violations (runs/top-route-07.rst).
+
+The corner stage's GDS, which put flipped cells one row off, was explained:
+its copied work folder kept a `klayout.lyt` whose relative LEF paths no
+longer resolved. `make bank-final` and `make top-final` now fail on any
+unexpected warning of the GDS merge (`flow/scripts/check_merge.sh`).
 
 The RTL is frozen at 6c79c3c (the drain FIFO's `m_axis_tlast` reset).
 No run since called for an RTL change.
@@ -97,12 +81,16 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures come from these commits: the bank's run 7 and its sign-off from
 620f250 with the flow change of a9e46b8 (runs/bank-route-01.rst,
-runs/signoff.csv), the grid estimates from 620f250 and 9199db2 (runs/top-grid-01.rst), the rebuilt top's runs 4a and 4b from 620f250 and 9199db2 (runs/top-route-04.rst), run 5, its sign-off before the ECO stage and its partial sign-off after it from d632d3d with the ECO stage of fa10a01 (runs/top-route-05.rst), the whole sign-off run of run 5 after its ECO stage and the own checks on it (flat timing, budgets, bus plan, scan, four-state, layout figures, latency) with the configuration and scripts of aea127f, and the corner stage's trial from aca2c78 (runs/top-route-06.rst),
-the top at global placement from e920904 (runs/top-place-02.rst), the top's
-run 3 from 3e8d3a0 (runs/top-route-02.rst) and its whole sign-off run with
-the configuration of 2e47bca, the top's ECO stage and its sign-off run from
-b1564b4, and the testbench, coverage and mutant figures from `signoff run`
-on a83878c.
+runs/signoff.csv); the top's run 5 from d632d3d with the ECO stage of
+fa10a01 (runs/top-route-05.rst), its whole sign-off run and the own checks
+on it with the configuration and scripts of aea127f, and the corner stage's
+trial from aca2c78 (runs/top-route-06.rst); the touch-up stage's trials
+and the drop estimate with a stack column out from 26c7d68 and 198f4e8
+(runs/top-route-07.rst); the grid estimates from 620f250 and 9199db2
+(runs/top-grid-01.rst); the top at global placement from e920904
+(runs/top-place-02.rst); the top's run 3 from 3e8d3a0 (runs/top-route-02.rst,
+runs/top-route-03.rst); and the testbench, coverage and mutant figures from
+`signoff run` on a83878c.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -114,7 +102,7 @@ on a83878c.
 | top setup slack at global placement, slow corner | no worse than -59 ps | +117.7 ps | runs/top-place-02.rst |
 | top setup and hold after the clock tree (flow's estimate) | met | +28.0 ps, +10.0 ps (run 3) | runs/top-route-02.rst |
 | top global routing | no overflow | 0 (run 3); rebuilt top on the new grid: 1, stops after the timing repair (run 4b); 0 at 10% held back (run 5) | runs/top-route-02.rst, runs/top-route-04.rst, runs/top-route-05.rst |
-| top timing with extracted parasitics | met | run 5 after the ECO stage: setup +9.8 ps, hold +3.9 ps (whole sign-off); run 3 after its ECO stage: +59.0, -13.3 ps | top sign-off, runs/top-route-06.rst, runs/top-route-03.rst |
+| top timing with extracted parasitics | met | run 5 after the touch-up stage: setup +9.6 ps, hold +4.8 ps (partial sign-off); after the ECO stage: +9.8, +3.9 ps (whole sign-off); run 3 after its ECO stage: +59.0, -13.3 ps | top sign-off, runs/top-route-07.rst, runs/top-route-06.rst, runs/top-route-03.rst |
 | flat timing across the hierarchy, both modes, both corners | met | run 5 after the ECO stage: setup +16.6 ps, hold +3.9 ps (func fast); run 3: hold -21.1 ps | `tests/flat/run.sh`, runs/top-route-06.rst |
 | bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 55.8% routed (run 7) | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
@@ -122,10 +110,11 @@ on a83878c.
 | SLVT share | at most 28% of cells | 0.0% (bank, routed); 0.44% (top, run 5 routed) | `tests/layout/figures.py` |
 | cells per bank | about 21,000 | 17,177 routed (run 7), without fill and taps | runs/bank-route-01.rst |
 | bank static IR drop | 1.0% | 0.33% (run 7) | bank sign-off |
-| top static IR drop | 2.0% | run 3 after the ECO stage: VDD 5.19%, VSS 40.2% (sign-off); new grid on the placed top: 1.88%, 1.87% (own estimate); run 5 after the ECO stage: VDD 1.81%, VSS 1.86% (partial sign-off) | top sign-off, `make top-ir`, DR-13 |
+| top static IR drop | 2.0% | run 3 after the ECO stage: VDD 5.19%, VSS 40.2% (sign-off); new grid on the placed top: 1.88%, 1.87% (own estimate); run 5 after the ECO stage: VDD 1.81%, VSS 1.86%; after the touch-up stage: at most 1.86% (partial sign-off) | top sign-off, `make top-ir`, DR-13 |
 | bank DRC, LVS, routing | clean | clean | bank sign-off |
-| top DRC, LVS, routing | clean | run 5 after the ECO stage: 15 routing violations, 2 LVS shorts, DRC 2 markers of one rule (M6.AUX.3, the M6 short); run 3 after its ECO stage: one short, DRC 1 rule | top sign-off, runs/top-route-06.rst |
+| top DRC, LVS, routing | clean | run 5 after the touch-up stage: 15 routing violations, 2 LVS shorts, DRC not yet judged; after the ECO stage: the same 15 and 2, DRC 2 markers of one rule (M6.AUX.3, the M6 short); run 3 after its ECO stage: one short, DRC 1 rule | top sign-off, runs/top-route-07.rst, runs/top-route-06.rst |
 | bank slew, capacitance, port buffers | met | run 7: met; run 5: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered | bank sign-off |
+| top slew and capacitance | met | run 5 after the touch-up stage: met (partial sign-off); after the ECO stage: `place4488/A` 0.44 ns at SS (limit 0.32) | top sign-off, runs/top-route-07.rst |
 | port budgets in all eight contexts | met | run 5 after the ECO stage: 33 misses, worst -117.8 ps (h3); run 3: 39 misses, worst -112.2 ps (v1) | `tests/budgets/run.sh`, runs/top-route-06.rst |
 | bus plan against the routed database | matches | run 5 after the ECO stage: 0 mismatches, worst segment slack +406.4 ps | doc/bus_plan.rst |
 | scan shift through every chain | passes | bank: 1 chain of 1,245 flops (run 7); routed top, run 5 after the ECO stage: 9 of 9 chains pass | `tests/scan/run.sh` |
