@@ -178,6 +178,50 @@ check clean) and rebuilt nothing else. The
 routing, lvs and electrical rows of ``signoff/pending`` were updated to this
 database and the slew row removed.
 
+Own checks on the taken database
+--------------------------------
+
+Each script ran once on ``build/topflow`` (run 5 after the touch-up
+stage), one after another, beside the drc run below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+     - time
+   * - ``tests/fourstate/run.sh``
+     - 0 unknown control outputs after reset
+     - 76 s
+   * - ``tests/scan/run.sh top``
+     - 9 of 9 chains pass, 16,710 scan flops, 2,303 shift cycles
+     - 624 s
+   * - ``tests/flat/run.sh``
+     - met in every mode and corner: func slow setup +15.7 ps, hold
+       +8.2 ps; func fast setup +191.8 ps, hold +4.8 ps; shift slow setup
+       +782.1 ps, hold +30.3 ps; shift fast setup +889.8 ps, hold +7.1 ps;
+       3,341 endpoints untimed in shift, as before
+     - 376 s
+   * - ``tests/budgets/run.sh``
+     - 32 misses (33 after the ECO stage): worst margins h0 -90.5, h1
+       +31.6, h2 -17.5, h3 -129.5, v0 +18.5, v1 -76.0, v2 -92.4, v3
+       -57.4 ps; ``rst_n`` setup into ``u_bank_h3`` (-27.5 ps after the
+       ECO stage) no longer misses, since the reset's wire now has its
+       buffer; h3's worst is ``scan_in`` setup in func (-129.5 ps, was
+       -117.8), a port the top leaves untimed in shift
+     - 412 s
+   * - ``tests/busplan/bus_plan.py``
+     - 0 mismatches, worst segment slack +406.4 ps, longest segment
+       469.7 um; doc/bus_plan.rst written again
+     - 63 s
+   * - ``tests/layout/figures.py top``
+     - SLVT share 0.44%, L utilization 78.96%, channels 8.64 um, west
+       spine 11.99 um
+     - 4 s
+   * - ``tests/latency/run.sh``
+     - passed
+     - 13 s
+
 Conclusion
 ----------
 

@@ -45,11 +45,12 @@ the same 15 routing violations and 2 LVS shorts, 2 DRC markers
 touch-up stage has since removed (`place4488/A`, 0.44 ns at SS against
 0.32, at the end of a 170 um wire over `u_bank_h0`) (runs/top-route-06.rst).
 
-On the database before the touch-up stage the project's own checks read: flat timing across the
-hierarchy met in every mode and corner (worst hold +3.9 ps, func fast), the
-bus plan matching the routed database (0 mismatches), 9 of 9 scan chains
-shifting, no control output unknown after reset, and 33 port budget misses
-(worst -117.8 ps, `u_bank_h3`).
+On the same database the project's own checks read: flat timing across
+the hierarchy met in every mode and corner (func slow setup +15.7 ps, worst
+hold +4.8 ps, func fast), the bus plan matching the routed database (0
+mismatches), 9 of 9 scan chains shifting, no control output unknown after
+reset, the latency test passing, and 32 port budget misses (worst -129.5 ps,
+`scan_in` of `u_bank_h3` in func) (runs/top-route-07.rst).
 
 Why the corner stays open, from three trials after the ECO stage on copies
 of its database (runs/top-route-06.rst, runs/top-route-07.rst): taking the
@@ -85,7 +86,9 @@ runs/signoff.csv); the top's run 5 from d632d3d with the ECO stage of
 fa10a01 (runs/top-route-05.rst), its whole sign-off run and the own checks
 on it with the configuration and scripts of aea127f, and the corner stage's
 trial from aca2c78 (runs/top-route-06.rst); the touch-up stage's trials
-and the drop estimate with a stack column out from 26c7d68 and 198f4e8
+and the drop estimate with a stack column out from 26c7d68 and 198f4e8, and
+the taken touch-up stage, its partial sign-off run and the own checks on it
+with the script of 198f4e8 and the configuration of 8ea85a1
 (runs/top-route-07.rst); the grid estimates from 620f250 and 9199db2
 (runs/top-grid-01.rst); the top at global placement from e920904
 (runs/top-place-02.rst); the top's run 3 from 3e8d3a0 (runs/top-route-02.rst,
@@ -103,7 +106,7 @@ runs/top-route-03.rst); and the testbench, coverage and mutant figures from
 | top setup and hold after the clock tree (flow's estimate) | met | +28.0 ps, +10.0 ps (run 3) | runs/top-route-02.rst |
 | top global routing | no overflow | 0 (run 3); rebuilt top on the new grid: 1, stops after the timing repair (run 4b); 0 at 10% held back (run 5) | runs/top-route-02.rst, runs/top-route-04.rst, runs/top-route-05.rst |
 | top timing with extracted parasitics | met | run 5 after the touch-up stage: setup +9.6 ps, hold +4.8 ps (partial sign-off); after the ECO stage: +9.8, +3.9 ps (whole sign-off); run 3 after its ECO stage: +59.0, -13.3 ps | top sign-off, runs/top-route-07.rst, runs/top-route-06.rst, runs/top-route-03.rst |
-| flat timing across the hierarchy, both modes, both corners | met | run 5 after the ECO stage: setup +16.6 ps, hold +3.9 ps (func fast); run 3: hold -21.1 ps | `tests/flat/run.sh`, runs/top-route-06.rst |
+| flat timing across the hierarchy, both modes, both corners | met | run 5 after the touch-up stage: setup +15.7 ps, hold +4.8 ps (func fast); after the ECO stage: +16.6, +3.9 ps; run 3: hold -21.1 ps | `tests/flat/run.sh`, runs/top-route-07.rst |
 | bank starting utilization | 53% | 53.8% at floorplan (after the scan swap), 55.8% routed (run 7) | `tests/layout/figures.py bank` |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
 | channels between banks | at most 12 um | 8.64 um, west spine 11.99 um | flow/top/plan.py (run 3) |
@@ -115,9 +118,9 @@ runs/top-route-03.rst); and the testbench, coverage and mutant figures from
 | top DRC, LVS, routing | clean | run 5 after the touch-up stage: 15 routing violations, 2 LVS shorts, DRC not yet judged; after the ECO stage: the same 15 and 2, DRC 2 markers of one rule (M6.AUX.3, the M6 short); run 3 after its ECO stage: one short, DRC 1 rule | top sign-off, runs/top-route-07.rst, runs/top-route-06.rst |
 | bank slew, capacitance, port buffers | met | run 7: met; run 5: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered | bank sign-off |
 | top slew and capacitance | met | run 5 after the touch-up stage: met (partial sign-off); after the ECO stage: `place4488/A` 0.44 ns at SS (limit 0.32) | top sign-off, runs/top-route-07.rst |
-| port budgets in all eight contexts | met | run 5 after the ECO stage: 33 misses, worst -117.8 ps (h3); run 3: 39 misses, worst -112.2 ps (v1) | `tests/budgets/run.sh`, runs/top-route-06.rst |
-| bus plan against the routed database | matches | run 5 after the ECO stage: 0 mismatches, worst segment slack +406.4 ps | doc/bus_plan.rst |
-| scan shift through every chain | passes | bank: 1 chain of 1,245 flops (run 7); routed top, run 5 after the ECO stage: 9 of 9 chains pass | `tests/scan/run.sh` |
+| port budgets in all eight contexts | met | run 5 after the touch-up stage: 32 misses, worst -129.5 ps (h3, `scan_in` in func); after the ECO stage: 33, -117.8 ps; run 3: 39, -112.2 ps (v1) | `tests/budgets/run.sh`, runs/top-route-07.rst |
+| bus plan against the routed database | matches | run 5 after the touch-up stage: 0 mismatches, worst segment slack +406.4 ps | doc/bus_plan.rst |
+| scan shift through every chain | passes | bank: 1 chain of 1,245 flops (run 7); routed top, run 5 after the touch-up stage: 9 of 9 chains pass | `tests/scan/run.sh` |
 | no control output unknown after reset | 0 unknown | 0 (RTL); 0 (routed top, run 5, gate level) | `tests/fourstate/run.sh` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93%, 85% (top); bank passes | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | passes on both levels | `signoff run --only coverage` |
@@ -135,8 +138,8 @@ parasitics, and flat timing across the levels in every mode and corner.
 
 Open, each with its reason in `signoff/pending` or in the run records: the
 top's routing violations in the elbow's corner and at `u_bank_v0`'s edge
-(with the DRC and LVS items they make), its slew pin, and port budgets in
-all eight contexts.
+(with the DRC and LVS items they make) and port budgets in all eight
+contexts.
 
 The four-state check found `m_axis_tlast` unknown after reset until the
 first drain; it now has a reset. The testbench catches 28 of 30 mutants over
