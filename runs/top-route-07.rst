@@ -178,6 +178,17 @@ check clean) and rebuilt nothing else. The
 routing, lvs and electrical rows of ``signoff/pending`` were updated to this
 database and the slew row removed.
 
+Its drc, ``signoff run signoff/gsu_top.toml --only drc -j 10`` on
+``build/topflow`` (3,360 s, not recorded)::
+
+    OPEN  drc          3 of 4 items passed, 3360 s
+            fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (155.14, 121.47) in gsu_top, (155.14, 121.50) in gsu_top; stock blocks have none
+            note: the deck ran on 697 of the die's 3483 windows; --seed draws others
+
+The two markers are the M6 short of ``net7563`` at ``u_bank_v0``'s edge,
+as after the ECO stage (y = 121.92 um there); the pending row was moved
+to them.
+
 Own checks on the taken database
 --------------------------------
 

@@ -37,7 +37,9 @@ electrical, grid, ir, routing, lvs; runs/top-route-07.rst):
   stacks, 3 at `u_bank_v0`'s east edge and one M3 spacing at (83.7, 31.3)
   um, with the 2 LVS shorts they make.
 
-Its drc has not been judged yet. The last whole sign-off run (drc
+Its drc (`signoff run --only drc`, 56 min) fails only rule M6.AUX.3, 2
+markers of the M6 short at `u_bank_v0`'s edge, under its pending row. The
+last whole sign-off run (drc
 included), on the same run before the touch-up stage, read **SIGNOFF
 OPEN** with 25 checks passed and open only on items with a pending row:
 the same 15 routing violations and 2 LVS shorts, 2 DRC markers
@@ -115,7 +117,7 @@ runs/top-route-03.rst); and the testbench, coverage and mutant figures from
 | bank static IR drop | 1.0% | 0.33% (run 7) | bank sign-off |
 | top static IR drop | 2.0% | run 3 after the ECO stage: VDD 5.19%, VSS 40.2% (sign-off); new grid on the placed top: 1.88%, 1.87% (own estimate); run 5 after the ECO stage: VDD 1.81%, VSS 1.86%; after the touch-up stage: at most 1.86% (partial sign-off) | top sign-off, `make top-ir`, DR-13 |
 | bank DRC, LVS, routing | clean | clean | bank sign-off |
-| top DRC, LVS, routing | clean | run 5 after the touch-up stage: 15 routing violations, 2 LVS shorts, DRC not yet judged; after the ECO stage: the same 15 and 2, DRC 2 markers of one rule (M6.AUX.3, the M6 short); run 3 after its ECO stage: one short, DRC 1 rule | top sign-off, runs/top-route-07.rst, runs/top-route-06.rst |
+| top DRC, LVS, routing | clean | run 5 after the touch-up stage: 15 routing violations, 2 LVS shorts, DRC 2 markers of M6.AUX.3 (the M6 short); after the ECO stage: the same 15 and 2, DRC 2 markers of one rule (M6.AUX.3, the M6 short); run 3 after its ECO stage: one short, DRC 1 rule | top sign-off, runs/top-route-07.rst, runs/top-route-06.rst |
 | bank slew, capacitance, port buffers | met | run 7: met; run 5: 6 pins up to 0.350 ns at SS (limit 0.32), `scan_out` unbuffered | bank sign-off |
 | top slew and capacitance | met | run 5 after the touch-up stage: met (partial sign-off); after the ECO stage: `place4488/A` 0.44 ns at SS (limit 0.32) | top sign-off, runs/top-route-07.rst |
 | port budgets in all eight contexts | met | run 5 after the touch-up stage: 32 misses, worst -129.5 ps (h3, `scan_in` in func); after the ECO stage: 33, -117.8 ps; run 3: 39, -112.2 ps (v1) | `tests/budgets/run.sh`, runs/top-route-07.rst |
