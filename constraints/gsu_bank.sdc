@@ -48,6 +48,12 @@ set channel 60
 set feedthrough 260
 set capture [expr {$core_period - 35 - $launch - 2 * $channel - $feedthrough}]
 
+# An output must hold until the top's capture registers, which may be
+# clocked up to top_skew after the bank's registers, have taken it.
+set top_skew 40
+set skew_margin 20
+set output_hold [expr {-($top_skew + $skew_margin)}]
+
 set far_input [expr {$launch + 2 * $channel + $feedthrough}]
 set near_input [expr {$launch + $channel}]
 set far_output [expr {2 * $channel + $feedthrough + $capture}]
@@ -64,11 +70,20 @@ proc slot_ports {bus slot width} {
 set word [llength [get_ports {sc_in[*]}]]
 set outside [at_mean_arrival clk]
 
-# own scatter word, reset and scan, from the top or through one bank
-set far_inputs [concat [get_ports {sc_in[*]}] [get_ports {rst_n scan_en scan_in}] \
+# own scatter word and scan enable, from the top or through one bank
+set far_inputs [concat [get_ports {sc_in[*]}] [get_ports scan_en] \
     [slot_ports ft_sc_in 2 $word] [slot_ports ft_dr_in 2 33]]
 set_input_delay {*}$outside -max $far_input $far_inputs
 set_input_delay {*}$outside -min 0 $far_inputs
+
+# reset and scan_in
+# Both reach only a few registers near their pins inside the bank, so they
+# give the top more of the cycle than the scatter word: rst_n crosses the
+# elbow to the far end of the south arm, and scan_in comes from the last
+# top register of a chain.
+set_input_delay {*}$outside -max 740 [get_ports rst_n]
+set_input_delay {*}$outside -max 900 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in}]
 
 # feedthrough slots 1 and 3, entering straight from a register's bank
 set near_inputs [concat [slot_ports ft_sc_in 1 $word] [slot_ports ft_sc_in 3 $word] \
@@ -80,19 +95,24 @@ set_input_delay {*}$outside -min 0 $near_inputs
 set far_outputs [concat [get_ports {dr_out[*]}] \
     [slot_ports ft_sc_out 2 $word] [slot_ports ft_dr_out 2 33]]
 set_output_delay {*}$outside -max $far_output $far_outputs
-set_output_delay {*}$outside -min 0 $far_outputs
+set_output_delay {*}$outside -min $output_hold $far_outputs
 
 # scan_out
-# In func the top holds scan_out low and the port keeps the far budget. In
-# shift it runs across the L to the top's scan_out pin, where the tester
+# In shift it runs across the L to the top's scan_out pin, where the tester
 # takes 3,000 ps of the 10,000 ps cycle: the way out gets that and 1,000 ps
 # for up to 800 um of buffered wire at the top.
 set scan_out_delay [dict get [list func $far_output shift [expr {3000 + 1000}]] $mode]
 set_output_delay {*}$outside -max $scan_out_delay [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+if {$mode eq "func"} {
+    # The top ANDs every bank's scan_out with scan_en, which is 0 in func,
+    # so nothing captures this port in func (gsu_tb asserts that the top's
+    # scan_out stays 0 while scan_en is 0).
+    set_false_path -to [get_ports scan_out]
+}
 
 # feedthrough slots 1 and 3, straight to the capture
 set near_outputs [concat [slot_ports ft_sc_out 1 $word] [slot_ports ft_sc_out 3 $word] \
     [slot_ports ft_dr_out 1 33] [slot_ports ft_dr_out 3 33]]
 set_output_delay {*}$outside -max $near_output $near_outputs
-set_output_delay {*}$outside -min 0 $near_outputs
+set_output_delay {*}$outside -min $output_hold $near_outputs

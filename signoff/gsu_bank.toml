@@ -39,20 +39,32 @@ reason = "synthesis merges equal registers"
 # Bank port budgets, least over the slots of each bus; the SDC has the
 # figure of every slot.
 [[timing.port]]
-name = ["sc_in", "rst_n", "scan_en", "scan_in"]
+name = ["sc_in", "scan_en"]
 input_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.74]
+
+[[timing.port]]
+name = "scan_in"
+input_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = ["ft_sc_in", "ft_dr_in"]
 input_ns = [0.0, 0.36]
 
 [[timing.port]]
-name = ["dr_out", "scan_out"]
+name = "dr_out"
+output_ns = [-0.06, 0.841]
+
+[[timing.port]]
+name = "scan_out"
 output_ns = [0.0, 0.841]
 
 [[timing.port]]
 name = ["ft_sc_out", "ft_dr_out"]
-output_ns = [0.0, 0.521]
+output_ns = [-0.06, 0.521]
 
 [[timing.port]]
 name = "*"

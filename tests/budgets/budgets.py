@@ -21,6 +21,18 @@ SLOTS_USED = {
 }
 ALWAYS_USED = {"sc_in", "dr_out", "rst_n"}
 DRAIN_SLOT = 33
+FEEDTHROUGH = {"ft_sc_in": "ft_sc_out", "ft_dr_in": "ft_dr_out"}
+USE_LETTERS = {"used": "u", "tied": "t", "open": "o", "through-open": "f", "constant": "c"}
+FALSE_PATH_REASON = "false path in the bank SDC"
+
+# write_sdc commands that do not bear on the port budgets
+IGNORED = {"current_design", "set_case_analysis", "set_driving_cell", "set_load",
+           "set_input_transition", "set_timing_derate", "set_max_transition",
+           "set_max_capacitance", "set_max_fanout"}
+EXCEPTIONS = {"set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
+              "group_path", "set_disable_timing"}
+PORT = r"\[get_ports \{[^}]*\}\]"
+PORT_LIST = rf"(?:{PORT}|\[list {PORT}(?: {PORT})*\])"
 
 
 class Unusable(Exception):
@@ -28,12 +40,25 @@ class Unusable(Exception):
 
 
 def parse_sdc(path):
-    """Port budgets, clock period and uncertainties from write_sdc output."""
-    text = Path(path).read_text().replace("\\\n", " ")
+    """Port budgets, clock period and uncertainties, and the ports with a
+    false path (from or to), from write_sdc output."""
+    commands = []
+    start, pending = 1, ""
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not pending:
+            start = number
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        commands.append((start, " ".join((pending + line).split())))
+        pending = ""
+    if pending:
+        raise Unusable(f"{path}:{start}: unfinished line")
+
     budgets = defaultdict(dict)
     clock = {}
-    for number, line in enumerate(text.splitlines(), 1):
-        line = line.strip()
+    false_paths = defaultdict(set)
+    for number, line in commands:
         if not line or line.startswith("#"):
             continue
         words = line.split()
@@ -64,12 +89,23 @@ def parse_sdc(path):
             if not match:
                 raise Unusable(f"{path}:{number}: unparsed uncertainty: {line}")
             clock[match.group(1)] = float(match.group(2))
+        elif words[0] in EXCEPTIONS:
+            # Only a false path on both checks from or to ports alone leaves
+            # a port out. Anything narrower would need a check of its own.
+            match = re.fullmatch(rf"set_false_path -(from|to) ({PORT_LIST})", line)
+            if not match:
+                raise Unusable(f"{path}:{number}: unsupported exception: {line}")
+            for group in re.findall(r"\[get_ports \{([^}]*)\}\]", match.group(2)):
+                for port in group.split():
+                    false_paths[port].add(match.group(1))
+        elif words[0] not in IGNORED:
+            raise Unusable(f"{path}:{number}: unparsed line: {line}")
     for key in ("period", "setup", "hold"):
         if key not in clock:
             raise Unusable(f"{path}: no clock {key} for clk")
     if not budgets:
         raise Unusable(f"{path}: no port budgets")
-    return budgets, clock
+    return budgets, clock, dict(false_paths)
 
 
 def number(text):
@@ -130,6 +166,53 @@ def use_of(pin):
             return "constant"
         return "used"
     return "used" if pin["loads"] else "open"
+
+
+def pin_uses(pins):
+    """Use of every bank pin of one scenario. An output whose every load sits
+    behind a feedthrough input of a bank, with the matching feedthrough
+    output open or through-open in turn, carries nothing to the top."""
+    owners = defaultdict(list)
+    for (bank, pin), row in pins.items():
+        if row["direction"] == "input":
+            for load in row["loads"]:
+                if load["name"].startswith(bank + "/"):
+                    owners[(row["driver"], load["name"])].append((bank, pin))
+
+    uses = {}
+
+    def output_use(key, chain):
+        if key in uses:
+            return uses[key]
+        row = pins[key]
+        if not row["loads"]:
+            return "open"
+        # A loop of feedthroughs is not expected, and is taken as used.
+        if key in chain:
+            return "used"
+        use = "through-open"
+        for load in row["loads"]:
+            owner = owners.get((row["driver"], load["name"]), [])
+            if len(owner) != 1:
+                use = "used"
+                break
+            bank, pin = owner[0]
+            bus, bit = split_bus(pin)
+            if bus not in FEEDTHROUGH:
+                use = "used"
+                break
+            after = (bank, f"{FEEDTHROUGH[bus]}[{bit}]")
+            if after not in pins:
+                raise Unusable(f"{bank}/{pin} has no {after[1]}")
+            if output_use(after, chain | {key}) not in ("open", "through-open"):
+                use = "used"
+                break
+        uses[key] = use
+        return use
+
+    for key, row in pins.items():
+        uses[key] = use_of(row) if row["direction"] == "input" else output_use(key, frozenset())
+    return uses
 
 
 def pin_arrival(pin, side):
@@ -212,8 +295,10 @@ def main():
         mode, _, path = item.partition("=")
         sdc[mode] = parse_sdc(path)
 
-    scenarios = [(mode, corner) for corner in args.corners.split() for mode in args.modes.split()]
+    modes = args.modes.split()
+    scenarios = [(mode, corner) for corner in args.corners.split() for mode in modes]
     data = {}
+    uses = {}
     latencies = {}
     for mode, corner in scenarios:
         name = f"{mode}_{corner}"
@@ -225,11 +310,14 @@ def main():
         figures = json.loads(figures_file.read_text())
         latencies[name] = figures["bank_mean_latency_ps"]
         data[name] = read_pins(pins_file)
+        uses[name] = pin_uses(data[name])
         if mode not in sdc:
             raise Unusable(f"no bank SDC for mode {mode}")
 
     # bus widths and the use of every bit, from the first scenario
-    first = data[f"{scenarios[0][0]}_{scenarios[0][1]}"]
+    first_name = f"{scenarios[0][0]}_{scenarios[0][1]}"
+    first = data[first_name]
+    first_uses = uses[first_name]
     widths = defaultdict(int)
     for (bank, pin) in first:
         if bank == BANKS[0]:
@@ -244,15 +332,20 @@ def main():
     missing = [bank for bank in BANKS if not any(key[0] == bank for key in groups)]
     if missing:
         raise Unusable(f"no pins of {' '.join(missing)}")
+    names = {pin for (bank, pin) in first if bank == BANKS[0]}
+    for mode, (_, _, false_paths) in sdc.items():
+        strays = sorted(set(false_paths) - names)
+        if strays:
+            raise Unusable(f"bank SDC of {mode}: false path on {' '.join(strays)}, not a bank data pin")
 
     items = []
     mismatches = []
     for (bank, group), pins in sorted(groups.items()):
-        uses = defaultdict(int)
+        counts = defaultdict(int)
         for pin in pins:
-            uses[use_of(first[(bank, pin)])] += 1
+            counts[first_uses[(bank, pin)]] += 1
         bus, _, slot = group.partition(".")
-        used = uses.get("used", 0) > 0
+        used = counts.get("used", 0) > 0
         if slot:
             expect = int(slot) in SLOTS_USED.get(bank, {}).get(bus, set())
         elif bus in ALWAYS_USED:
@@ -262,19 +355,42 @@ def main():
         if expect is not None and expect != used:
             mismatches.append(f"{bank} {group} is {'used' if used else 'unused'}, "
                               f"rtl/gsu_top.v has it {'used' if expect else 'unused'}")
-        item = {"bank": bank, "group": group, "direction": first[(bank, pins[0])]["direction"],
-                "bits": len(pins), "use": dict(uses)}
+        direction = first[(bank, pins[0])]["direction"]
+        item = {"bank": bank, "group": group, "direction": direction,
+                "bits": len(pins), "use": dict(counts)}
+        through_open = [pin for pin in pins if first_uses[(bank, pin)] == "through-open"]
+        if through_open:
+            item["through_open"] = through_open
         if not used:
-            item["status"] = "constant" if uses.get("constant") else "unused"
+            item["status"] = "constant" if counts.get("constant") else "unused"
             items.append(item)
             continue
+
+        # ports the bank SDC leaves out, by mode
+        side = "from" if direction == "input" else "to"
+        excluded = {}
+        for mode in modes:
+            false_paths = sdc[mode][2]
+            for pin in pins:
+                sides = false_paths.get(pin)
+                if sides is None:
+                    continue
+                if sides != {side}:
+                    raise Unusable(f"bank SDC of {mode}: false path -{' -'.join(sorted(sides))} "
+                                   f"on {pin}, an {direction}")
+                if first_uses[(bank, pin)] == "used":
+                    excluded.setdefault(mode, []).append(pin)
+        if excluded:
+            item["excluded"] = [{"mode": mode, "pins": excluded_pins, "reason": FALSE_PATH_REASON}
+                                for mode, excluded_pins in excluded.items()]
 
         for check in ("setup", "hold"):
             worst = None
             problems = []
+            checked = 0
             for mode, corner in scenarios:
                 name = f"{mode}_{corner}"
-                budgets, clock = sdc[mode]
+                budgets, clock, _ = sdc[mode]
                 latency = latencies[name].get(bank)
                 if latency is None:
                     raise Unusable(f"{name}: no mean clock arrival for {bank}")
@@ -282,8 +398,9 @@ def main():
                     timing = data[name].get((bank, pin))
                     if timing is None:
                         raise Unusable(f"{name}: {bank}/{pin} missing")
-                    if use_of(timing) != "used":
+                    if uses[name][(bank, pin)] != "used" or pin in excluded.get(mode, ()):
                         continue
+                    checked += 1
                     result = check_pin(timing, budgets.get(pin, {}), clock, latency)[check]
                     if "status" in result:
                         problems.append(f"{pin} {result['status']} in {name}")
@@ -296,13 +413,20 @@ def main():
                          for key, value in worst.items()}
             if problems:
                 entry["problems"] = problems[:5] + ([f"{len(problems) - 5} more"] if len(problems) > 5 else [])
-            entry["status"] = "miss" if problems or (worst and worst["margin"] < 0) else "met"
+            if not checked:
+                if not excluded:
+                    raise Unusable(f"{bank} {group}: no bit to check")
+                entry["status"] = "excluded"
+            else:
+                entry["status"] = "miss" if problems or (worst and worst["margin"] < 0) else "met"
             item[check] = entry
-        item["status"] = "miss" if "miss" in (item["setup"]["status"], item["hold"]["status"]) else "met"
+        statuses = {item["setup"]["status"], item["hold"]["status"]}
+        item["status"] = "miss" if "miss" in statuses else "excluded" if statuses == {"excluded"} else "met"
         items.append(item)
 
     misses = sum(1 for item in items for check in ("setup", "hold")
                  if check in item and item[check]["status"] == "miss")
+    exclusions = sum(len(item.get("excluded", [])) for item in items)
     worst_by_bank = {}
     for item in items:
         for check in ("setup", "hold"):
@@ -311,10 +435,11 @@ def main():
                 worst_by_bank[item["bank"]] = margin
 
     status = 1 if misses or mismatches else 0
-    result = {"status": status, "misses": misses, "context_mismatches": mismatches,
+    result = {"status": status, "misses": misses, "exclusions": exclusions,
+              "context_mismatches": mismatches,
               "worst_margin_ps": worst_by_bank, "scenarios": [f"{m}_{c}" for m, c in scenarios],
               "mean_clock_arrival_ps": latencies,
-              "clock": {mode: clock for mode, (_, clock) in sdc.items()}, "items": items}
+              "clock": {mode: parsed[1] for mode, parsed in sdc.items()}, "items": items}
     (out / "result.json").write_text(json.dumps(result, indent=2) + "\n")
     write_table(out / "table.txt", items, scenarios)
 
@@ -322,9 +447,14 @@ def main():
         if bank in worst_by_bank:
             print(f"FIGURE budget_worst_margin_{bank.removeprefix('u_bank_')}_ps {worst_by_bank[bank]:.1f}")
     print(f"FIGURE budget_misses {misses}")
+    print(f"FIGURE budget_exclusions {exclusions}")
     print(f"FIGURE budget_context_mismatches {len(mismatches)}")
     for text in mismatches:
         print(f"budgets: {text}")
+    for item in items:
+        for entry in item.get("excluded", []):
+            print(f"budgets: {item['bank']} {' '.join(entry['pins'])} not checked in {entry['mode']} "
+                  f"({entry['reason']})")
     for item in items:
         for check in ("setup", "hold"):
             entry = item.get(check, {})
@@ -347,22 +477,27 @@ def write_table(path, items, scenarios):
         + ", ".join(f"{m} {c}" for m, c in scenarios) + " (ps).",
         "Setup: an input's arrival, or an output's time to the capture, counted from the",
         "bank's mean clock arrival (actual must not exceed budget). Hold: the same early",
-        "(actual must not fall below budget). A negative margin misses.",
+        "(actual must not fall below budget). A negative margin misses. Use: u used,",
+        "t tied, c constant, o open, f open behind another bank's feedthrough.",
         "",
         f"{'bank':<10} {'ports':<12} {'dir':<3} {'bits':>4} {'use':<11} "
         f"{'budget':>7} {'actual':>8} {'margin':>8} {'scenario':<11} "
-        f"{'budget':>6} {'actual':>8} {'margin':>8} {'scenario':<11} status",
+        f"{'budget':>6} {'actual':>8} {'margin':>8} {'scenario':<11} {'status':<8} excluded",
     ]
     for item in items:
         use = item["use"]
-        text = "/".join(f"{use[key]}{key[0]}" for key in ("used", "tied", "open", "constant") if use.get(key))
+        text = "/".join(f"{use[key]}{letter}" for key, letter in USE_LETTERS.items() if use.get(key))
         row = f"{item['bank']:<10} {item['group']:<12} {item['direction'][:3]:<3} {item['bits']:>4} {text:<11} "
         for check in ("setup", "hold"):
             entry = item.get(check, {})
             row += (f"{cell(entry.get('budget'), 0):>{7 if check == 'setup' else 6}} "
                     f"{cell(entry.get('actual')):>8} {cell(entry.get('margin')):>8} "
                     f"{entry.get('scenario', '-'):<11} ")
-        lines.append(row + item["status"])
+        notes = []
+        for entry in item.get("excluded", []):
+            bits = "" if len(entry["pins"]) == item["use"].get("used") else f"{' '.join(entry['pins'])} "
+            notes.append(f"{bits}in {entry['mode']} ({entry['reason']})")
+        lines.append((row + f"{item['status']:<8} " + ", ".join(notes)).rstrip())
     Path(path).write_text("\n".join(lines) + "\n")
 
 
