@@ -75,7 +75,7 @@ $(BANK_ECO_DONE): $(BANK_RESULTS)/5_3_fillcell.odb
 
 bank-eco: bank-route
 	@$(BANK_HOME)/flow/scripts/stamp.sh $(BANK_RESULTS) eco "" \
-		$(BANK_HOME)/flow/scripts/bank_eco.tcl -- '$(BANK_RESULTS)/5_4_eco.done' \
+		$(BANK_HOME)/flow/scripts/bank_eco.tcl $(BANK_HOME)/flow/scripts/eco_route.tcl -- '$(BANK_RESULTS)/5_4_eco.done' \
 		'$(BANK_RESULTS)/5_route.odb' '$(BANK_RESULTS)/6_*'
 	$(MAKE) --no-print-directory $(BANK_ECO_DONE)
 

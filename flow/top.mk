@@ -151,9 +151,16 @@ $(TOP_TOUCH_DONE): $(TOP_ECO_DONE)
 		TOUCH_SPEF=$(TOP_OBJECTS)/5_eco_after.spef
 	touch $@
 
+# The ECO runs again when its scripts' contents change, not their dates.
+top-eco: top-route
+	@$(TOP_HOME)/flow/scripts/stamp.sh $(TOP_RESULTS) eco "" \
+		$(addprefix $(TOP_HOME)/flow/top/,eco.tcl pin_clear.tcl dpl_reach.tcl) $(TOP_HOME)/flow/scripts/eco_route.tcl -- \
+		'$(TOP_RESULTS)/5_4_eco.done' '$(TOP_RESULTS)/5_route.odb' '$(TOP_RESULTS)/6_*'
+	$(MAKE) --no-print-directory $(TOP_ECO_DONE)
+
 # The touch-up runs again when its scripts' contents change.
 top-touch: top-eco
 	@$(TOP_HOME)/flow/scripts/stamp.sh $(TOP_RESULTS) touch "$(shell grep "^export TOUCH_" $(TOP_CONFIG))" \
-		$(addprefix $(TOP_HOME)/flow/top/,eco_touch.tcl dpl_reach.tcl) -- \
+		$(addprefix $(TOP_HOME)/flow/top/,eco_touch.tcl dpl_reach.tcl) $(TOP_HOME)/flow/scripts/eco_route.tcl -- \
 		'$(TOP_RESULTS)/5_5_touch.done' '$(TOP_RESULTS)/6_*'
 	$(MAKE) --no-print-directory $(TOP_TOUCH_DONE)

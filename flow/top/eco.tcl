@@ -191,25 +191,8 @@ foreach net [$block getNets] {
 # M2 to M7, as in drt_pre.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-detailed_route {*}$route_args
-
-# antennas, as the flow's own detailed routing does
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-}
+source $::env(TOP_ROOT)/flow/scripts/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(RESULTS_DIR)/maze_eco.log $::env(ECO_ROUTE_END_ITERATION)
 
 filler_placement $::env(FILL_CELLS)
 foreach inst [$block getInsts] {

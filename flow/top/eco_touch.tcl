@@ -344,17 +344,9 @@ puts "top_eco_touch: wires of $destroyed nets removed"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_touch_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_touch.log -verbose 1 -drc_report_iter_step 5]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -droute_end_iter $::env(TOUCH_ROUTE_END_ITERATION)
-detailed_route {*}$route_args
+source $::env(TOP_ROOT)/flow/scripts/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/5_touch_drc.rpt $::env(RESULTS_DIR)/maze_touch.log \
+    $::env(TOUCH_ROUTE_END_ITERATION) 0
 
 filler_placement $::env(FILL_CELLS)
 global_connect
