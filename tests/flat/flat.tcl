@@ -137,6 +137,25 @@ proc flat_timing {} {
 
     step "parasitics read"
 
+    # clock gates in shift
+    # OpenSTA drops the plain CLK to GCLK arc of an ASAP7 clock gate once its
+    # conditional arc (when ENA+!ENA*SE) evaluates to 1, and that arc carries
+    # the falling edge only. With scan_en at 1 in shift, no rising edge would
+    # reach the FIFO rows or the register files behind the gates. The gates'
+    # SE pins are held at 0 instead, ahead of the SDC so that the mean clock
+    # arrival counts those registers. OpenSTA then keeps the plain arcs, as in
+    # func, and the SE checks stay off as under the 1. The scan flops still see
+    # scan_en at 1. Each held pin meets that 1 and would log warning 1521.
+    if {$mode eq "shift" && ![setting FLAT_CONSTANT_GATES 0]} {
+        set gates [clock_gates]
+        if {![llength $gates]} {
+            error "no clock gate found"
+        }
+        set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+        suppress_msg 1521
+        dict set figures clock_gates_se_0 [llength $gates]
+    }
+
     # constraints
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) $mode
@@ -168,6 +187,36 @@ proc flat_timing {} {
         dict set figures ${name}_violating_capped [expr {[llength $ends] >= $cap}]
     }
 
+    # registers behind the clock gates
+    set gated [gated_clock_pins [clock_gates]]
+    set worst [dict create max "" min ""]
+    set timed 0
+    foreach cell [lsort -unique [get_cells -quiet -of_objects $gated]] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property [$pin liberty_port] is_clock]} {
+                continue
+            }
+            set counted 0
+            foreach side {max min} {
+                set slack [get_property $pin slack_$side]
+                if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                    continue
+                }
+                set counted 1
+                if {[dict get $worst $side] eq "" || $slack < [dict get $worst $side]} {
+                    dict set worst $side $slack
+                }
+            }
+            incr timed $counted
+        }
+    }
+    dict set figures gated_registers [llength $gated]
+    dict set figures gated_timed_pins $timed
+    foreach side {max min} name {setup hold} {
+        set slack [dict get $worst $side]
+        dict set figures gated_${name}_slack_ps [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+    }
+
     step "slack found"
 
     # worst paths
@@ -192,8 +241,39 @@ proc flat_timing {} {
             set unconstrained [expr {[llength $check] - 1}]
         }
     }
+
+    # registers whose active clock edge never arrives
+    # check_setup misses these when their data pins see clocked arrivals from
+    # elsewhere, as at a register file's address pins.
+    set clock_pins [sta::all_registers -clock_pins]
+    foreach reference [array names seen] {
+        foreach lib_pin [get_lib_pins -quiet */$reference/*] {
+            if {[get_property $lib_pin is_clock] && ![get_property $lib_pin is_register_clock]} {
+                set cells [get_cells -hierarchical -quiet -filter "ref_name == $reference"]
+                set name [get_property $lib_pin name]
+                lappend clock_pins {*}[get_pins -quiet -of_objects $cells -filter "lib_pin_name == $name"]
+            }
+        }
+    }
+    set unclocked {}
+    foreach pin [lsort -unique $clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge [active_edges $vertex] {
+            if {![dict size [::clock_arrival::at_vertex $vertex $edge]]} {
+                lappend unclocked [get_full_name $pin]
+                break
+            }
+        }
+    }
+    if {[llength $unclocked]} {
+        puts $out "Warning: register clock pins without a clock on their active edge: [llength $unclocked]"
+        foreach name [lsort $unclocked] {
+            puts $out "  $name"
+        }
+    }
     close $out
     dict set figures unconstrained_endpoints $unconstrained
+    dict set figures unclocked_registers [llength $unclocked]
     dict set figures check_setup_warnings [llength $checks]
 
     step "checks done"
@@ -226,6 +306,55 @@ proc flat_timing {} {
     }
     step "done"
     write_json $prefix.json $figures
+}
+
+proc clock_gates {} {
+    return [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+}
+
+# Clock pins that the gates' outputs reach through the buffers of their trees
+proc gated_clock_pins {gates} {
+    set found {}
+    set drivers [get_pins -quiet -of_objects $gates -filter "direction == output"]
+    while {[llength $drivers]} {
+        set next {}
+        foreach driver $drivers {
+            # CTS dummy loads leave their outputs unconnected.
+            set net [get_nets -quiet -of_objects $driver]
+            if {![llength $net] || $net eq "NULL"} {
+                continue
+            }
+            foreach load [sta::net_load_pins $net] {
+                set port [$load liberty_port]
+                if {$port eq "NULL"} {
+                    continue
+                }
+                if {[get_property $port is_clock]} {
+                    lappend found $load
+                } else {
+                    lappend next {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+                }
+            }
+        }
+        set drivers $next
+    }
+    return $found
+}
+
+# The clock edges a register's clock pin launches or checks on
+proc active_edges {vertex} {
+    set found {}
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup hold}} {
+            foreach arc [$edge timing_arcs] {
+                lappend found [$arc from_edge_name]
+            }
+        }
+    }
+    $edges finish
+    return [lsort -unique $found]
 }
 
 # Drivers without parasitics that have loads, and drivers with some loads

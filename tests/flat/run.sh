@@ -21,6 +21,8 @@ modes="func shift"
 out=build/flat
 pins=1
 limit=1200
+exceptions=tests/flat/unconstrained.txt
+constant_gates=0
 
 usage() {
     cat <<EOF
@@ -37,6 +39,9 @@ usage: tests/flat/run.sh [options]
   --out DIR            $out
   --no-pins            skip the timing around every bank pin (for the budgets)
   --time-limit SEC     per session ($limit)
+  --unconstrained FILE endpoints allowed to stay untimed ($exceptions)
+  --constant-gates     let scan_en's 1 reach the clock gates in shift, as the
+                       SDC alone does, which leaves the FIFO rows untimed
 EOF
 }
 
@@ -55,6 +60,8 @@ while [ $# -gt 0 ]; do
         --no-pins) pins=0; shift ;;
         --pins) pins=1; shift ;;
         --time-limit) limit=$2; shift 2 ;;
+        --unconstrained) exceptions=$2; shift 2 ;;
+        --constant-gates) constant_gates=1; shift ;;
         -h|--help) usage; exit 0 ;;
         *) usage >&2; exit 2 ;;
     esac
@@ -72,10 +79,11 @@ for file in "$top_netlist" "$bank_netlist" constraints/gsu_top.sdc /opt/signoff/
         "$platform/lib/NLDM/fakeregfile_128x64.lib"; do
     [ -f "$file" ] || fail "$file missing"
 done
+python3 tests/flat/summary.py --unconstrained "$exceptions" --list-only || exit 2
 
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-rm -f "$out"/*_*.json "$out"/*_*.log "$out"/*_*.status "$out"/*_*.pins.tsv "$out"/result.json
+rm -f "$out"/*_*.json "$out"/*_*.log "$out"/*_*.status "$out"/*_*.pins.tsv "$out"/*_*.check_setup.txt "$out"/result.json
 
 # parasitics
 # A SPEF named on the command line must exist. Otherwise the flow's
@@ -146,6 +154,7 @@ export FLAT_TOP_NETLIST=$root/$top_netlist FLAT_BANK_NETLIST=$root/$bank_netlist
 export FLAT_SDC=$root/constraints/gsu_top.sdc
 export FLAT_BANKS="u_bank_h0 u_bank_h1 u_bank_h2 u_bank_h3 u_bank_v0 u_bank_v1 u_bank_v2 u_bank_v3"
 export FLAT_PINS=$pins
+export FLAT_CONSTANT_GATES=$constant_gates
 
 # One session a corner and mode, all side by side, sharing four threads.
 # The modes get sessions of their own because the SDC helper keeps state
@@ -174,4 +183,4 @@ done
 wait
 echo "flat: $sessions sessions in $(( $(date +%s) - started )) s"
 
-python3 tests/flat/summary.py --out "$out" --corners "$corners" --modes "$modes"
+python3 tests/flat/summary.py --out "$out" --corners "$corners" --modes "$modes" --unconstrained "$exceptions"
