@@ -84,6 +84,11 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC = $(TOP_SDC)
 export CTS_BUF_DISTANCE = 60
+# clock plan (clock_plan.tcl): branch buffers as the tree's, pads before
+# the bank pins
+export TOP_CLOCK_TREE_BUFFER = BUFx24_ASAP7_75t_L
+export TOP_CLOCK_PAD_BUFFER = BUFx4f_ASAP7_75t_L
+export TOP_CLOCK_PLAN_LAYER = M7
 export HOLD_SLACK_MARGIN = 10
 
 # routing

@@ -8,4 +8,5 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
         ::orfs_repair_timing_helper -max_buffer_percent 40 {*}$args
     }
 }
+source $::env(TOP_ROOT)/flow/top/clock_plan.tcl
 source $::env(TOP_ROOT)/flow/scripts/cts_repair.tcl

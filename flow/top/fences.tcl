@@ -88,16 +88,20 @@ set launch_h_x [snap [expr {$east - $halo - $strip_h}] $site]
 fence $block launch_h $insts $launch_h_x [snap $low $row] [snap [expr {$east - $halo}] $site] [snap $high $row]
 
 # west-arm launch registers, a strip along the elbow's north edge next to it
+# At 48 um the strip and the input fence below it took the hold buffers of
+# every launch to station path and the elbow's corner was 76% covered
+# (runs/top-route-07.rst), so the strip runs twice as far west.
 set insts [members $block {u_launch_v0 u_launch_v1 u_launch_v2 u_launch_v3}]
-set length 48.0
+set length 96.0
 set strip_v [expr {max($strip_min, [cell_area $insts] / $fill / $length)}]
 set launch_v_y [snap [expr {$north - $halo - $strip_v}] $row]
 set right [snap [expr {$launch_h_x - 0.54}] $site]
 fence $block launch_v $insts [snap [expr {$right - $length}] $site] $launch_v_y $right [snap [expr {$north - $halo}] $row]
 
-# input, in the corner under the gradient pins
+# input, in the corner under the gradient pins, at a lower fill than the
+# others for the same reason
 set insts [members $block {u_front}]
-set side [expr {sqrt([cell_area $insts] / $fill)}]
+set side [expr {sqrt([cell_area $insts] / 0.35)}]
 set top [snap [expr {$launch_v_y - 0.54}] $row]
 fence $block input $insts [snap [expr {$right - $side}] $site] [snap [expr {$top - $side}] $row] $right $top
 

@@ -26,3 +26,48 @@ set_global_routing_layer_adjustment M8 1.0
 
 # A report left by an earlier run would be read as this run's (grt_post.tcl)
 file delete -force $::global_route_congestion_report
+
+# Keep-outs at the ends of the banks' M6 straps
+# Each bank's M6 supply straps run to its edges. On run 5 a top signal wire
+# on M6 ended against the end of u_bank_v0's VSS strap at the bank's edge,
+# which the router took for no conflict and DRC read as a short and an M6
+# bend. A small M6 obstruction outside the edge at every strap end keeps
+# the top's wires two pitches off the strap's end and one off its sides.
+set block [ord::get_db_block]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set pitch [$m6 getPitch]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+        error "grt_pre.tcl: [$inst getName] is $orient, written for R0 and MY"
+    }
+    set box [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $m6} continue
+                set y1 [expr {[$box yMin] + [$shape yMin] - $pitch}]
+                set y2 [expr {[$box yMin] + [$shape yMax] + $pitch}]
+                foreach {local side} [list [$shape xMin] low [$shape xMax] high] {
+                    if {($side eq "low" && $local != 0) || ($side eq "high" && $local != $width)} continue
+                    # MY puts the master's low edge on the right.
+                    set right [expr {($side eq "high") != ($orient eq "MY")}]
+                    if {$right} {
+                        set rect [list [$box xMax] $y1 [expr {[$box xMax] + 2 * $pitch}] $y2]
+                    } else {
+                        set rect [list [expr {[$box xMin] - 2 * $pitch}] $y1 [$box xMin] $y2]
+                    }
+                    if {$rect ni $keepouts} {
+                        odb::dbObstruction_create $block $m6 {*}$rect
+                        lappend keepouts $rect
+                    }
+                }
+            }
+        }
+    }
+}
+puts "grt_pre.tcl: [llength $keepouts] M6 keep-outs at the banks' strap ends"
