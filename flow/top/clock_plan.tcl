@@ -8,7 +8,7 @@
 # mean arrival (pin arrival plus the insertion delay of its view) meets the
 # top's.
 source /opt/signoff/sdc.tcl
-global plan_clock plan_corner plan_tree_buffer plan_banks plan_spacing insertion
+global plan_clock plan_corner plan_tree_buffer plan_pad_buffer plan_banks plan_spacing plan_tolerance insertion
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -21,10 +21,10 @@ set_wire_rc -clock -layer $::env(TOP_CLOCK_PLAN_LAYER)
 
 set ::plan_clock clk
 set ::plan_corner slow
-set plan_tolerance 12.0
+set ::plan_tolerance 12.0
 set ::plan_spacing 60.0
 set ::plan_tree_buffer [lindex [get_lib_cells $::env(TOP_CLOCK_TREE_BUFFER)] 0]
-set plan_pad_buffer [get_name [lindex [get_lib_cells $::env(TOP_CLOCK_PAD_BUFFER)] 0]]
+set ::plan_pad_buffer [get_name [lindex [get_lib_cells $::env(TOP_CLOCK_PAD_BUFFER)] 0]]
 set ::plan_banks [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match gsu_bank* [[$inst getMaster] getName]]} continue
     set inst
@@ -239,11 +239,36 @@ proc ::plan_target {latencies} {
 set latencies [plan_latencies]
 plan_report "latency at $plan_corner before the plan (ps)" $latencies
 
+# delay buffers right before a pin while the registers behind it, named by
+# keys of the latencies, stay early by more than half a buffer's delay
+proc ::plan_pad {label pin iterm keys} {
+    global plan_tolerance plan_pad_buffer
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set bbox [$iterm getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0 / $dbu}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $dbu}]
+    set latencies [plan_latencies]
+    set latency [plan_mean [lmap key $keys { dict get $latencies $key }]]
+    set target [plan_target $latencies]
+    set step 0.0
+    for {set count 0} {$count < 12} {incr count} {
+        if {$target - $latency <= max($plan_tolerance, $step / 2.0)} break
+        insert_buffer -buffer_cell $plan_pad_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+            -buffer_name clock_plan_${label}_$count
+        set latencies [plan_latencies]
+        set before $latency
+        set latency [plan_mean [lmap key $keys { dict get $latencies $key }]]
+        set target [plan_target $latencies]
+        set step [expr {$latency - $before}]
+    }
+    return [list $count $latency $target]
+}
+
 # late arms
 # The tree's parts in the arms hang from the elbow. Each part's root is the
 # first clock buffer outside the elbow on the way up from a register, and a
 # root counts as late when the arm's registers under it arrive later than
-# the target by more than the tolerance. Late roots within two spacings of
+# the target by more than the tolerance. Late roots within a spacing of
 # each other share one branch.
 proc ::plan_distance {a b} {
     lassign [$a getLocation] xa ya
@@ -307,7 +332,7 @@ while {[llength $late]} {
     set cluster {}
     set rest {}
     foreach inst $late {
-        if {[plan_distance $inst $seed] <= 2 * $plan_spacing} {
+        if {[plan_distance $inst $seed] <= $plan_spacing} {
             lappend cluster $inst
         } else {
             lappend rest $inst
@@ -356,34 +381,28 @@ foreach cluster $clusters {
     if {!$done} {
         error "clock_plan.tcl: no branch brought group $index within $plan_tolerance ps"
     }
+
+    # One branch end serves roots that arrived late by different amounts,
+    # so the roots it leaves early get delay buffers of their own.
+    foreach inst $cluster {
+        set root [$inst getName]
+        set input [plan_input $inst]
+        lassign [plan_pad $root $root/[[$input getMTerm] getName] $input [dict get $root_registers $root]] \
+            count latency target
+        puts [format "clock_plan.tcl: root %s %d buffers, registers at %.1f ps, target %.1f ps" \
+            $root $count $latency $target]
+    }
 }
 puts "clock_plan.tcl: [plan_prune] clock buffers left without a load were removed"
 
 # bank clk pins
 # Each pin gets buffers right before it while its registers stay earlier
 # than the target by more than half a buffer's delay.
-set latencies [plan_latencies]
-set target [plan_target $latencies]
 foreach bank $plan_banks {
     set name [$bank getName]
-    set pin [$bank findITerm clk]
-    set bbox [$pin getBBox]
-    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    set step 0.0
-    for {set count 0} {$count < 12} {incr count} {
-        set early [expr {$target - [dict get $latencies $name]}]
-        if {$early <= max($plan_tolerance, $step / 2.0)} break
-        set before [dict get $latencies $name]
-        insert_buffer -buffer_cell $plan_pad_buffer -net [get_nets -of_objects [get_pins $name/clk]] \
-            -load_pins [get_pins $name/clk] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name clock_plan_${name}_$count
-        set latencies [plan_latencies]
-        set step [expr {[dict get $latencies $name] - $before}]
-        set target [plan_target $latencies]
-    }
-    puts [format "clock_plan.tcl: %s %d buffers, registers at %.1f ps, target %.1f ps" \
-        $name $count [dict get $latencies $name] $target]
+    lassign [plan_pad $name $name/clk [$bank findITerm clk] [list $name]] count latency target
+    puts [format "clock_plan.tcl: %s %d buffers, registers at %.1f ps, target %.1f ps" $name $count $latency $target]
 }
 
+set latencies [plan_latencies]
 plan_report "latency at $plan_corner after the plan (ps)" $latencies
