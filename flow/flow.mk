@@ -18,7 +18,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)' \
 	$(BANK_FLOW_ARGS)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-check bank-early bank-clean bank-hooks
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-touch bank-check bank-early bank-clean bank-hooks
 
 # ORFS compares dates, and a fresh checkout has new ones. Each group of
 # stages keeps a digest of its inputs' contents and is removed when it changes.
@@ -58,7 +58,7 @@ bank-cts: bank-hooks
 bank-route: bank-hooks
 	$(BANK_ORFS) route
 
-bank-final: bank-eco
+bank-final: bank-touch
 	$(BANK_ORFS) finish
 	$(BANK_HOME)/flow/scripts/check_merge.sh $(BANK_WORK)/logs/asap7/gsu_bank/entries$(BANK_ENTRIES)/6_1_merge.log
 
@@ -71,6 +71,7 @@ BANK_ECO_DONE = $(BANK_RESULTS)/5_4_eco.done
 $(BANK_ECO_DONE): $(BANK_RESULTS)/5_3_fillcell.odb
 	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_HOME)/flow/scripts/bank_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_ROUTE_END_ITERATION=64
+	cp -a $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_4_eco.odb
 	touch $@
 
 bank-eco: bank-route
@@ -93,3 +94,19 @@ bank-clean:
 		$(BANK_WORK)/objects/asap7/gsu_bank/entries$(BANK_ENTRIES) \
 		$(BANK_WORK)/logs/asap7/gsu_bank/entries$(BANK_ENTRIES) \
 		$(BANK_WORK)/reports/asap7/gsu_bank/entries$(BANK_ENTRIES)
+
+# Touch-up ECO (bank_touch.tcl): hold on the ECO stage's extraction, with
+# only the nets that its buffers cut routed again. It reads 5_4_eco.odb and
+# writes 5_route.odb, which the finish stage reads.
+BANK_TOUCH_DONE = $(BANK_RESULTS)/5_5_touch.done
+
+$(BANK_TOUCH_DONE): $(BANK_ECO_DONE)
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_HOME)/flow/scripts/bank_touch.tcl RUN_LOG_NAME_STEM=5_5_touch \
+		ECO_ROUTE_END_ITERATION=64 BANK_TOUCH_BUFFER=BUFx2_ASAP7_75t_R BANK_TOUCH_HOLD_MARGIN=2
+	touch $@
+
+bank-touch: bank-eco
+	@$(BANK_HOME)/flow/scripts/stamp.sh $(BANK_RESULTS) touch "BUFx2_ASAP7_75t_R 2" \
+		$(BANK_HOME)/flow/scripts/bank_touch.tcl $(BANK_HOME)/flow/scripts/eco_route.tcl -- \
+		'$(BANK_RESULTS)/5_5_touch.done' '$(BANK_RESULTS)/6_*'
+	$(MAKE) --no-print-directory $(BANK_TOUCH_DONE)

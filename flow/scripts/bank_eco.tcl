@@ -61,9 +61,13 @@ if {![string match BUF* [[$driver getMaster] getName]]} {
         -location [list $x $y] -buffer_name scan_out_buffer -net_name scan_out_port
 }
 
-# slew, with some margin below the limit, then setup
+# slew, with some margin below the limit, then setup and hold
+# The feedthroughs' hold budget of -60 ps leaves them a few picoseconds of
+# slack after routing; bank run 8 missed it by 0.8 ps on two of them, so
+# hold is repaired here too, on the routed wires.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
 
 # legalizing
 # Only new and resized cells may move: every other cell is locked while the

@@ -1,0 +1,150 @@
+# Touch-up ECO on the routed bank: hold on the routed wires
+# The ECO stage repairs hold and then routes every net again, which moves
+# the feedthroughs' hold slack by up to 11 ps: bank run 8 came out 0.7 ps
+# short on ft_sc_out[61] (runs/bank-route-02.rst). Here hold is repaired on
+# the ECO stage's own extraction, only the new buffers are placed, and only
+# the nets they cut lose their wires and are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+set spef $::env(OBJECTS_DIR)/5_eco_after.spef
+if {![file readable $spef]} {
+    error "bank_touch: $spef is missing"
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+# hold buffers at the endpoints
+# repair_timing stops on the parasitics read from a SPEF (EST-0104), and an
+# extraction here would drop the router's patch shapes, so each endpoint
+# short of the margin gets a buffer in front of it, next to it. The margin
+# is small, since each buffer costs about 25 ps of setup at the slow corner.
+set margin $::env(BANK_TOUCH_HOLD_MARGIN)
+set die_x [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set master [[ord::get_db] findMaster $::env(BANK_TOUCH_BUFFER)]
+set index 0
+for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack]
+    set ends [lsearch -all -inline -not -exact $ends NULL]
+    puts "bank_touch: round $round, [llength $ends] endpoints below $margin ps"
+    if {![llength $ends]} break
+    # Names and slacks first: the paths go stale once a buffer is in.
+    set found [lmap path $ends {
+        set pin [$path pin]
+        if {[$pin is_top_level_port]} {
+            set term [$block findBTerm [get_full_name $pin]]
+        } else {
+            set term [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        }
+        if {$term eq "NULL"} {
+            error "bank_touch: no database pin for [get_full_name $pin]"
+        }
+        list [get_full_name $pin] $term [sta::time_sta_ui [$path slack]]
+    }]
+    foreach item $found {
+        lassign $item name term slack
+        if {[$term getObjectType] eq "dbITerm"} {
+            set box [[$term getInst] getBBox]
+        } else {
+            set box [$term getBBox]
+        }
+        set net [$term getNet]
+        # two microns into the core from a port on the edge
+        set x [expr {int(min(max(([$box xMin] + [$box xMax]) / 2, 2 * $dbu), ($die_x - 2) * $dbu))}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts [format "bank_touch: %s at %.2f ps, buffer at (%.2f, %.2f)" $name $slack \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+        # the buffer takes the endpoint off its net onto a net of its own
+        set buffer [odb::dbInst_create $block $master touch_hold_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set out [odb::dbNet_create $block touch_hold_net_$index]
+        $term disconnect
+        $term connect $out
+        foreach iterm [$buffer getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            $iterm connect [expr {[$mterm getIoType] eq "INPUT" ? $net : $out}]
+        }
+        incr index
+    }
+}
+
+# legalizing: only the new buffers may move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)]} {
+        if {$before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            error "bank_touch: $name moved or was resized"
+        }
+        continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+}
+puts "bank_touch: $added cells added, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_touch.rpt
+
+# the wires that go
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+source $::env(BANK_ROOT)/flow/scripts/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/5_touch_drc.rpt $::env(RESULTS_DIR)/maze_touch.log \
+    $::env(ECO_ROUTE_END_ITERATION)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# the result on its own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_touch_after.spef
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
