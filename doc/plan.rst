@@ -203,6 +203,39 @@ registers' mean clock arrival. Hold is repaired to 10 ps of margin, since
 flat timing reads hold inside a block a few picoseconds worse than the block
 alone.
 
+The top has one tree for ``clk``. The tree builder gives the bank pins and
+the drain FIFO's clock gates a tree of their own, the top's registers a
+second one behind a delay chain, and each FIFO row a tree below its gate.
+On its own it clocked the west spine's stations 80 to 100 ps after the
+launch registers that feed them, since it hung them from a branch in the
+elbow over 110 to 150 um of bare wire, and it brought the south arm's bank
+pins so early that their registers ran 80 ps ahead of the top's. Every
+crossing between these groups carries data on the next edge, so we aim
+for one latency for all of them, with no deliberate skew.
+``flow/top/clock_plan.tcl`` runs after the tree and before the repair.
+It takes as target the mean latency of the top's ``clk`` registers. The
+parts of the tree in an arm whose registers arrive more than 12 ps after
+the target get a buffered branch of their own from an earlier point of
+the tree, a buffer every 60 um, and each bank's ``clk`` pin gets delay
+buffers until its registers (the pin's arrival plus the insertion delay in
+the bank's view) are within 12 ps of the target. The tree's long wires
+run on M6 and M7, so the plan and the repair after it estimate clock wires
+on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - skew allowed
+   * - bank registers to the top's drain registers (output hold budget)
+     - 40 ps later at the top
+   * - launch, delay and station registers among themselves
+     - 40 ps
+   * - collection register to the FIFO rows
+     - 40 ps
+   * - top registers to bank registers (input hold budget of 0 ps)
+     - the top's clock to output and wire, about 30 ps earlier at the top
+
 Every flop is swapped for the scan flop of the same drive and Vt (SDFH, whose
 only output is QN, so every flop inverts the chain) after the floorplan, and
 the chains are stitched after global placement. The bank has one chain from
@@ -240,3 +273,82 @@ Budgets
      - at most 28% of cells
    * - routing
      - banks to M6, top to M7, power on M8 and M9
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+The bank is hardened once for eight places, so its ports carry budgets that
+count from the mean clock arrival at its registers (``at_mean_arrival``).
+A bus segment between two registers crosses at most one other bank, and the
+cycle less the setup uncertainty (1,141 ps) is split into the launch
+(300 ps, clock to output and the way out of a bank), a channel (60 ps), a
+feedthrough across a bank (260 ps), a second channel and the capture
+(461 ps). A far input gets 680 ps and a near one (a feedthrough slot fed
+straight from a register's bank) 360 ps. The bank's own paths set the
+launch: its slowest register to ``dr_out`` takes 280 ps at the slow corner,
+and a feedthrough 213 ps.
+
+``rst_n`` and ``scan_in`` reach only a few registers near their pins inside
+the bank, so they give the top more of the cycle. The top brings ``rst_n``
+across the elbow to the far end of the south arm (642 ps into
+``u_bank_h3``) and ``scan_in`` from the last top register of a chain
+(810 ps into ``u_bank_h3`` in func). In func ``scan_in`` carries no data,
+but the budget is kept so that both sides are timed in both modes.
+
+Outputs must hold until the top's capture registers have taken them. The
+top's tree is planned to clock its registers within 40 ps of the banks'
+(Clock trees), and the bank keeps a further 20 ps, so every drain and
+feedthrough output holds 60 ps past the bank's mean clock arrival. A
+bank's ``scan_out`` reaches only an AND gate with ``scan_en`` at the top,
+so the bank SDC has a false path to it in func, and ``gsu_tb`` asserts that
+the top's ``scan_out`` stays 0 while ``scan_en`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - bank slack, slow corner (ps)
+     - top's worst of eight (ps)
+   * - ``sc_in``, slot 2 inputs
+     - input 680
+     - 193 to 258
+     - 539
+   * - slot 1 and 3 inputs
+     - input 360
+     - 38 to 47 (through to the output)
+     - 356
+   * - ``rst_n``
+     - input 740
+     - 55
+     - 642
+   * - ``scan_in``
+     - input 900
+     - 58
+     - 810
+   * - ``dr_out``, slot 2 outputs
+     - output 841
+     - 20 to 64
+     - 516
+   * - slot 1 and 3 outputs
+     - output 521
+     - 38 to 47
+     - 253
+   * - ``scan_out`` in shift
+     - output 4,000
+     - 5,857
+     - 3,642
+   * - every input
+     - hold 0
+     - 8 or more (fast corner)
+     - 3
+   * - drain and feedthrough outputs
+     - hold -60
+     - repaired in the bank (fast corner)
+     - -92 before the clock plan
+
+The bank slacks come from ``tests/budgets/bank_ports.tcl`` on bank run 7 and
+the top's figures from ``tests/budgets/run.sh`` on top run 5 after the
+touch-up stage. Before the clock plan the top clocked its drain capture
+registers up to 95 ps after the banks', which broke the old hold budget of
+0 ps on every drain output (runs/top-route-08.rst).

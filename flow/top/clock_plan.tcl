@@ -397,8 +397,8 @@ puts "clock_plan.tcl: [plan_prune] clock buffers left without a load were remove
 
 # bank clk pins
 # Each pin gets buffers right before it while its registers stay earlier
-# than the target by more than half a buffer's delay.
-foreach bank $plan_banks {
+# than the target by more than half a buffer's delay (TOP_CLOCK_PAD_BANKS).
+foreach bank [expr {$::env(TOP_CLOCK_PAD_BANKS) ? $plan_banks : {}}] {
     set name [$bank getName]
     lassign [plan_pad $name $name/clk [$bank findITerm clk] [list $name]] count latency target
     puts [format "clock_plan.tcl: %s %d buffers, registers at %.1f ps, target %.1f ps" $name $count $latency $target]

@@ -1,6 +1,6 @@
 # Hold buffers of a top database by region, their chains by source and
 # sink, and the cell cover of the elbow's corner
-# openroad -no_splash -exit flow/top/hold_report.tcl with HOLD_DB set
+# openroad -no_splash -exit flow/top/hold_report.tcl with HOLD_DB and HOLD_TOP (chain groups shown) set
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -115,9 +115,9 @@ dict for {region count} $regions {
 }
 puts [format "corner (%.2f, %.2f) to (%.2f, %.2f): cells cover %.1f%%" $x1 $y1 $x2 $y2 \
     [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
-puts "hold chains by source and sink, ten most:"
+puts "hold chains by source and sink, the most:"
 set shown 0
 foreach {chain count} [lsort -stride 2 -index 1 -integer -decreasing $chains] {
     puts [format "  %6d  %s" $count $chain]
-    if {[incr shown] == 10} break
+    if {[incr shown] == $::env(HOLD_TOP)} break
 }
