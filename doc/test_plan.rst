@@ -287,6 +287,28 @@ specification defines, for the reasons below, and stay listed here.
      - it is high for one cycle only, which the odd drain operation always
        ends, so the behaviour is the same
 
+On the bank, sign-off's draw of bank run 8 left two survivors, and the
+bank still passes its bars. Neither has a test or an explanation yet, so
+both stay listed as open weaknesses of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - mutant
+     - place and change
+     - status
+   * - 24 (all)
+     - ``gsu_fp16_add.v`` line 160, ``~subtract_s1`` stuck at 0 in
+       ``sign_s1 & ~subtract_s1``, in the second accumulate adder
+     - not reached by any bench run; the sign of a sum of opposite signs
+       is the likely case to test
+   * - 93 (control)
+     - ``gsu_bank_pipeline.v`` line 63, ``rst_n`` stuck at 1 in the reset of
+       the clear stage
+     - not reached; the stage may flush within the zeroing after reset, as
+       mutant 107 does, which is not yet shown
+
 Coverage over all runs is 99.6% of lines and 99.6% of branches. The one branch
 not reached is the ``default`` arm of the control's state machine, which no
 input can reach.

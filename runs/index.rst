@@ -291,3 +291,35 @@ reaches global and detailed routing.
      - not read
      - 16 in the router; 15 routing and 2 LVS shorts at sign-off; no slew pin
      - not read
+   * - `bank-route-02 <bank-route-02.rst>`_, run 8, budgets of 10de9ae, from an empty folder
+     - GDS, sign-off (stopped after slack)
+     - +10.2 (flow's extraction)
+     - 0
+     - -0.8 (sign-off, ``ft_sc_out[254]``)
+     - 0
+     - 0
+     - 13,817 (cells)
+   * - `bank-route-02 <bank-route-02.rst>`_, run 8b, hold repair in the ECO stage
+     - GDS
+     - +0.25 (flow's extraction)
+     - 0
+     - -0.74 (flow's extraction, ``ft_sc_out[61]``)
+     - 0
+     - 0
+     - not read
+   * - `bank-route-02 <bank-route-02.rst>`_, run 8c, touch-up stage (one hold buffer)
+     - GDS, sign-off (PASS)
+     - +0.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 2,166
+   * - `top-route-08 <top-route-08.rst>`_, run 5's placement with the new fences and the clock plan (trial 4), bank run 7
+     - global route (trial)
+     - +5.3 (after the tree's repair)
+     - 0
+     - 3,302 hold buffers after the repair at global routing (run 5: 2,831)
+     - 0
+     - not run
+     - not read

@@ -2,18 +2,18 @@ name,figure,value
 gsu_bank,bench_accumulates_per_cycle,8
 gsu_bank,bench_cycles,16306
 gsu_bank,bench_drain_cycles,4096
-gsu_bank,cell_area_um2,2142.25
+gsu_bank,cell_area_um2,2166.28
 gsu_bank,core_area_um2,11904.3
 gsu_bank,die_area_um2,11904.3
-gsu_bank,excepted_endpoints,0
-gsu_bank,exceptions,1
-gsu_bank,hold_slack_ns,0.007348
+gsu_bank,excepted_endpoints,1
+gsu_bank,exceptions,2
+gsu_bank,hold_slack_ns,0.005332
 gsu_bank,period_ns,1.176
-gsu_bank,power_mw,34.9646
-gsu_bank,setup_slack_ns,0.0198
+gsu_bank,power_mw,35.0221
+gsu_bank,setup_slack_ns,0.000248
 gsu_bank,synth_cells,15193
-gsu_bank,timed_endpoints,10434
-gsu_bank,wire_length_um,207790
+gsu_bank,timed_endpoints,10433
+gsu_bank,wire_length_um,209889
 gsu_top,bench_accumulates_per_cycle,8
 gsu_top,bench_cycles,16306
 gsu_top,bench_drain_cycles,4096
