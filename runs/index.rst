@@ -323,3 +323,11 @@ reaches global and detailed routing.
      - 0
      - not run
      - not read
+   * - `top-route-08 <top-route-08.rst>`_, as trial 4 without the bank pads (trial 5)
+     - global route (trial)
+     - not read
+     - not read
+     - 2,961 hold buffers after the repair at global routing (run 5: 2,831)
+     - 0
+     - not run
+     - not read

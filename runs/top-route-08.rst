@@ -214,8 +214,14 @@ both ``5_1_grt.odb``:
      - 334, 256 and 112
      - 283, 256 and 160 (and 72 from FIFO to FIFO D pins)
 
+Trial 5 ran the same way with the bank pads switched off
+(``TOP_CLOCK_PAD_BANKS=0``, 4 threads): no overflow, 4,164 hold endpoints
+at global routing, and 2,961 hold buffers in the database, 494 of them in
+the corner (cover 56.5%), with the same largest chain groups (285 on the
+FIFO's scan links, 256 into its D pins, 162 in the input stage).
+
 The crossings the plan aims at lost their hold buffers, but the count as a
-whole rose. The clock arrival read on the global routes
+whole rose in both trials. The clock arrival read on the global routes
 (``estimate_parasitics -global_routing``) disagrees with both the tree's
 M7 estimate and run 5's routed clock: on trial 4 it puts the bank pins
 late (``u_bank_h0`` at 512 ps against the top's registers at about 410 ps
@@ -224,9 +230,11 @@ late as well, where the routed run 5 had them up to 80 ps early. The FIFO
 rows spread from 653 to 740 ps there. The repair at global routing works on
 that estimate, so its hold buffers follow skew that the routed top may not
 have. The plan's bank part therefore has to be judged on routed
-parasitics, and the FIFO rows' own skew (the trees below their clock
-gates) and the input stage's scan links are the next causes of hold
-buffers in the elbow.
+parasitics. The rise itself sits in the elbow's own links: the input
+stage's scan links went from 112 to 160 and 162 chains with the input
+fence at 35% fill, and the FIFO gained 72 chains into its own D pins, so
+the FIFO rows' skew (the trees below their clock gates) and the order of
+the input stage's scan chain are the next causes to work on.
 
 Fences
 ------
