@@ -331,3 +331,11 @@ reaches global and detailed routing.
      - 0
      - not run
      - not read
+   * - `top-route-08 <top-route-08.rst>`_, run 6, on bank run 8 with the clock plan, fences and keep-outs
+     - global route (detailed route not finished)
+     - +16.5 (after the tree's repair)
+     - 0
+     - +10.0 after the tree; 3,199 hold buffers after the repair at global routing
+     - 0
+     - not run
+     - not read

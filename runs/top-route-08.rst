@@ -236,6 +236,21 @@ fence at 35% fill, and the FIFO gained 72 chains into its own D pins, so
 the FIFO rows' skew (the trees below their clock gates) and the order of
 the input stage's scan chain are the next causes to work on.
 
+Run 6: the top on bank run 8
+----------------------------
+
+With bank run 8 signed off, the top was built again from its views
+(``make top-cts`` and ``make top-route``, 12 threads, aeb7cfb) with the
+plan, the fences and the keep-outs. The plan gave the same branch (tap
+``clkbuf_regs_0_clk``, 2 buffers, registers at 598.6 ps against 607.8 ps)
+and pads on ``u_bank_h0`` to ``u_bank_h3`` (3, 1, 1 and 2 buffers). After
+the tree's repair: setup +16.5 ps, hold +10.0 ps, 1,675 hold buffers (441
+in the corner, cover 54.9%). Global routing: no overflow, 6 setup
+endpoints repaired and 4,085 hold endpoints, which left 3,199 hold buffers
+(567 in the corner, cover 57.8%; chains: 302 on the FIFO's scan links, 256
+into its D pins, 126 in the input stage). Its detailed routing was started
+at the end of the session and did not finish.
+
 Fences
 ------
 

@@ -36,7 +36,9 @@ The design is **not signed off**.
   endpoint (shift now times the drain FIFO), 9 of 9 scan chains, bus plan
   matching, and 6 port budget misses against the new budgets (output hold
   up to -32.4 ps against -60 ps).
-- Next: the top built again on bank run 8 with the clock plan
+- Top run 6, on bank run 8 with the clock plan, reached global routing
+  with no overflow and 3,199 hold buffers (runs/top-route-08.rst).
+- Next: the top routed on bank run 8 with the clock plan
   (`flow/top/clock_plan.tcl`), the wider fences and the M6 keep-outs at
   the banks' strap ends. At global routing the plan removed the hold
   buffers of the crossings it aims at, but the hold count as a whole rose
