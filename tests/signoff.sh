@@ -13,9 +13,14 @@ step_tail=5
 step_grep="^FIGURE\|^SIGNOFF"
 
 # Only SIGNOFF PASS passes; OPEN and PARTIAL exit 0 but are misses here.
+# SIGNOFF_RELEASE=1 applies the release bars, under which an open item fails.
+release=()
+if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
+    release=(--release)
+fi
 signoff_pass() {
-    local config=$1 folder=$2
-    signoff run "$config" --out "$folder" | tee "$folder.verdict"
+    local config=$1 folder=$2 cores=$3
+    signoff run "$config" --out "$folder" -j "$cores" "${release[@]}" | tee "$folder.verdict"
     tail -n 1 "$folder.verdict" | grep -q "^SIGNOFF PASS"
 }
 
@@ -39,13 +44,23 @@ fi
 make --no-print-directory top-route > "$out/top-route.make.log" 2>&1 &
 top_route=$!
 step bank-flow make --no-print-directory bank-final
+step bank-views make --no-print-directory bank-views
+
+# the sign-off command on the bank, beside the top's flow
+# The bank's run takes about 25 minutes on 3 cores; the top's flow is
+# pinned at 12 threads and uses them only while it places and routes.
+mkdir -p build/signoff
+signoff_pass signoff/gsu_bank.toml build/signoff/gsu_bank 3 > "$out/signoff-bank.job.log" 2>&1 &
+signoff_bank=$!
+
 step top-route wait_job "$top_route" "$out/top-route.make.log"
 step top-flow make --no-print-directory top-final
-step views make --no-print-directory bank-views top-views
+step top-views make --no-print-directory top-views
 
-# the sign-off command, bank first
-step signoff-bank signoff_pass signoff/gsu_bank.toml build/signoff/gsu_bank
-step signoff-top signoff_pass signoff/gsu_top.toml build/signoff/gsu_top
+# the sign-off command on the top, beside the own checks
+# The top's run is mostly its drc, on 10 cores; the own checks use the rest.
+signoff_pass signoff/gsu_top.toml build/signoff/gsu_top 10 > "$out/signoff-top.job.log" 2>&1 &
+signoff_top=$!
 
 # own checks
 step latency bash tests/latency/run.sh
@@ -57,6 +72,8 @@ step budgets bash tests/budgets/run.sh
 step bus-plan openroad -python -no_splash -exit -threads 4 tests/busplan/bus_plan.py
 step layout-bank openroad -python -no_splash -exit tests/layout/figures.py bank
 step layout-top openroad -python -no_splash -exit tests/layout/figures.py top
+step signoff-bank wait_job "$signoff_bank" "$out/signoff-bank.job.log"
+step signoff-top wait_job "$signoff_top" "$out/signoff-top.job.log"
 
 echo
 if ((failed)); then

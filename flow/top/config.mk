@@ -137,6 +137,8 @@ export TOUCH_BUFFER = BUFx12f_ASAP7_75t_R
 export TOUCH_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export TOUCH_HOLD_MARGIN = 2
 export TOUCH_HOLD_ROUNDS = 6
+export TOUCH_UNBUFFER = hold12432 u_reset_sync/hold12433
+export TOUCH_CLEAR_LENGTH = 0.4
 
 # final
 # M8 and M9 carry only the power mesh, and the platform gives them no

@@ -69,6 +69,67 @@ proc ::top_touch_slew_pins {} {
 set slew_pins [::top_touch_slew_pins]
 puts "top_eco_touch: [llength $slew_pins] pins over the slew limit: $slew_pins"
 
+# clearances at the banks' edges
+# The bank's abstract obstructs M1 to M6 over its whole outline, and its pins
+# sit on M6 along its edges every second track. A top wire that lands a via
+# on the free track between two pin tracks, next to the edge, is closer to
+# the wide obstruction than its spacing (0.072 um on M6): run 7's one routing
+# violation, net u_delay_v0/net7596 at u_bank_v0's east edge, where the
+# router kept the same landing through all its iterations, in the ECO stage
+# and again here (runs/signoff-02.rst). Each metal spacing between one bank
+# and one net in the report gets a routing obstruction, for this stage's
+# route only, on the violation's own track: the report's box (the gap between
+# the edge and the wire, one wire wide) run TOUCH_CLEAR_LENGTH um out from the
+# edge. Being one wire wide, it keeps the minimum spacing to the pin wires on
+# the tracks beside it, and it may not touch a pin.
+set ::top_touch_clearances {}
+proc ::top_touch_clearance {type srcs box layer_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set insts [lsearch -all -inline $srcs inst:*]
+    set nets [lsearch -all -inline $srcs net:*]
+    if {$type ne "Metal Spacing" || [llength $insts] != 1 || [llength $nets] != 1 || [llength $srcs] != 2
+            || ![info exists ::env(TOUCH_CLEAR_LENGTH)]} {
+        return
+    }
+    set inst [$block findInst [string range [lindex $insts 0] 5 end]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        return
+    }
+    lassign [lmap v $box {expr {round($v * $dbu)}}] x1 y1 x2 y2
+    set ib [$inst getBBox]
+    set length [expr {round($::env(TOUCH_CLEAR_LENGTH) * $dbu)}]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$x1 == [$ib xMax] && [$layer getDirection] eq "HORIZONTAL"} {
+        set x2 [expr {max($x2, $x1 + $length)}]
+    } elseif {$x2 == [$ib xMin] && [$layer getDirection] eq "HORIZONTAL"} {
+        set x1 [expr {min($x1, $x2 - $length)}]
+    } elseif {$y1 == [$ib yMax] && [$layer getDirection] eq "VERTICAL"} {
+        set y2 [expr {max($y2, $y1 + $length)}]
+    } elseif {$y2 == [$ib yMin] && [$layer getDirection] eq "VERTICAL"} {
+        set y1 [expr {min($y1, $y2 - $length)}]
+    } else {
+        puts "top_eco_touch: $type at $box on $layer_name is not at the edge of [$inst getName] across its track, no clearance"
+        return
+    }
+    # no pin of the bank within the layer's spacing of it
+    set space [$layer getSpacing]
+    foreach iterm [$inst getITerms] {
+        foreach pair [$iterm getGeometries] {
+            lassign $pair pin_layer geom
+            if {[$pin_layer getName] eq $layer_name
+                    && [$geom xMax] + $space > $x1 && [$geom xMin] - $space < $x2
+                    && [$geom yMax] + $space > $y1 && [$geom yMin] - $space < $y2} {
+                error "top_eco_touch: the clearance at $box on $layer_name comes within spacing of [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    lappend ::top_touch_clearances [list $layer $x1 $y1 $x2 $y2]
+    puts [format "top_eco_touch: clearance on %s at (%.3f, %.3f) - (%.3f, %.3f) beside %s" $layer_name \
+        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] \
+        [$inst getName]]
+}
+
 # nets named by the ECO stage's last detailed-routing report
 set drc_nets [dict create]
 if {$drc_in eq ""} {
@@ -79,9 +140,12 @@ if {$drc_in eq ""} {
     close $fh
     set violations 0
     set sources 0
+    set type ""
+    set srcs {}
     foreach line [split $report "\n"] {
-        if {[string match "violation type:*" $line]} {
+        if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
             incr violations
+            set srcs {}
         } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
             incr sources
             foreach src $srcs {
@@ -89,7 +153,10 @@ if {$drc_in eq ""} {
                     dict set drc_nets $name 1
                 }
             }
-        } elseif {![regexp {^\s*(bbox = .*|comment:.*|)$} $line]} {
+        } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)$} \
+                $line -> x1 y1 x2 y2 layer_name]} {
+            ::top_touch_clearance $type $srcs [list $x1 $y1 $x2 $y2] $layer_name
+        } elseif {![regexp {^\s*(comment:.*|)$} $line]} {
             error "top_eco_touch: unparsed line in $drc_in: $line"
         }
     }
@@ -235,6 +302,48 @@ dict for {net_name pin_names} $slew_groups {
         [llength $pin_names] $net_name [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}] $x $y]
     incr index
 }
+
+# hold buffers taken off shared trunks
+# The ECO stage's hold repair may buffer a net ahead of its fork, so that
+# every branch pays for one endpoint's hold. On run 7 two such buffers
+# (97 ps together) stood on the reset's trunk, for the hold of u_bank_v0's
+# rst_n and of one scan input beside the synchronizer, and every other bank's
+# rst_n paid for them: u_bank_h3's rst_n budget missed setup by 27.8 ps and
+# flat timing by 8.1 ps (runs/signoff-02.rst). The cells named in
+# TOUCH_UNBUFFER go, their loads return to their input net, and the hold
+# repair below buffers only the endpoints that then fall short, each in
+# front of its own pin.
+set unbuffered 0
+foreach name [expr {[info exists ::env(TOUCH_UNBUFFER)] ? $::env(TOUCH_UNBUFFER) : {}}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "top_eco_touch: no cell $name to take off"
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getSourceType] ne "TIMING"} {
+        error "top_eco_touch: $name is [[$inst getMaster] getName] from [$inst getSourceType], not a repair buffer"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} {
+        error "top_eco_touch: $name drives a port"
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+    dict set touched_nets [$in_net getName] 1
+    puts "top_eco_touch: $name taken off [$in_net getName], [llength $loads] loads moved to it"
+    incr unbuffered
+}
+puts "top_eco_touch: $unbuffered buffers taken off"
 
 # hold to the bank budgets
 # The ECO stage's route moves hold slack by a few picoseconds, so hold is
@@ -430,8 +539,13 @@ puts "top_eco_touch: wires of $destroyed nets removed"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set obstructions [lmap c $::top_touch_clearances {odb::dbObstruction_create $block {*}$c}]
+puts "top_eco_touch: [llength $obstructions] clearance obstructions for the route"
 eco_detailed_route $::env(REPORTS_DIR)/5_touch_drc.rpt $::env(RESULTS_DIR)/maze_touch.log \
     $::env(TOUCH_ROUTE_END_ITERATION) 0
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -103,7 +103,7 @@ SymbiYosys with Yices for the mutant proofs.
 | command | what it does |
 | --- | --- |
 | `make check` | the test command that CI runs: unit tests, generated cases, latency test, the budget check's self-test, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on the bank, the bank flow through global placement with its floorplan and placed-design checks, and `signoff run --early` on both levels |
-| `make signoff` | both levels from the sources to GDS (the top's flow up to its detailed route beside the bank's), `signoff run` on the bank and then the top, and the project's own checks (`tests/signoff.sh`); 6 to 8 hours, outside CI. `SIGNOFF_REUSE=1` keeps the stages that `build/` holds whose inputs' contents are unchanged |
+| `make signoff` | both levels from the sources to GDS (the top's flow up to its detailed route beside the bank's), `signoff run` on the bank beside the top's flow and on the top beside the project's own checks (`tests/signoff.sh`); 6 to 8 hours, outside CI. `SIGNOFF_REUSE=1` keeps the stages that `build/` holds whose inputs' contents are unchanged; `SIGNOFF_RELEASE=1` runs `signoff run --release`, under which an open item fails |
 | `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF and SDC |
 | `make bank-views-update` | copies the bank's abstract and Liberty views, built from the routed bank, into `views/gsu_bank`, which the top reads |
 | `make pictures` | the layout pictures of both routed levels in `runs/` |
