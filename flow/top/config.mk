@@ -139,6 +139,7 @@ export TOUCH_HOLD_MARGIN = 2
 export TOUCH_HOLD_ROUNDS = 6
 export TOUCH_UNBUFFER = hold12432 u_reset_sync/hold12433
 export TOUCH_CLEAR_LENGTH = 0.4
+export TOUCH_SPLIT = u_fifo/place4473
 
 # final
 # M8 and M9 carry only the power mesh, and the platform gives them no

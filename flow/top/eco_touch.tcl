@@ -303,6 +303,77 @@ dict for {net_name pin_names} $slew_groups {
     incr index
 }
 
+# wide nets shared with a second driver
+# The drain FIFO's ready-select nets each reach about 60 loads across the
+# FIFO's rows from one BUFx10. On run 8 the far loads of u_fifo/place4473
+# saw 196 ps of slew and 62 ps of wire, and the one path of flat timing
+# that missed setup (-3.8 ps, m_axis_tready to u_fifo/m_axis_tdata[143])
+# ran through them (runs/signoff-03.rst). Each buffer named in TOUCH_SPLIT
+# gets a twin of its own cell, driven from the same input net and placed at
+# the centre of the buffer's farther half of loads, which move to it. The
+# twin adds no stage: the far loads see a strong driver near them, and the
+# near half sees half the load.
+set split 0
+foreach name [expr {[info exists ::env(TOUCH_SPLIT)] ? $::env(TOUCH_SPLIT) : {}}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "top_eco_touch: no buffer $name to split"
+    }
+    set master [$inst getMaster]
+    if {![regexp {^BUF} [$master getName]]} {
+        error "top_eco_touch: $name is [$master getName], not a buffer"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} {
+        error "top_eco_touch: $name drives a port"
+    }
+    set dbox [$inst getBBox]
+    set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+    set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            set lbox [[$iterm getInst] getBBox]
+            set lx [expr {([$lbox xMin] + [$lbox xMax]) / 2}]
+            set ly [expr {([$lbox yMin] + [$lbox yMax]) / 2}]
+            lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $lx $ly $iterm]
+        }
+    }
+    if {[llength $loads] < 4} {
+        error "top_eco_touch: $name has [llength $loads] loads, too few to split"
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set cx 0
+    set cy 0
+    foreach load $far {
+        set cx [expr {$cx + [lindex $load 1] / double([llength $far])}]
+        set cy [expr {$cy + [lindex $load 2] / double([llength $far])}]
+    }
+    set twin_name touch_split_$split
+    set twin [odb::dbInst_create $block $master $twin_name]
+    set twin_net [odb::dbNet_create $block touch_split_net_$split]
+    $twin_net setSigType SIGNAL
+    [$twin findITerm A] connect $in_net
+    [$twin findITerm Y] connect $twin_net
+    foreach load $far {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation [expr {round($cx)}] [expr {round($cy)}]
+    $twin setPlacementStatus PLACED
+    set new_buffers($twin_name) 1
+    foreach net [list $in_net $out_net $twin_net] {
+        dict set touched_nets [$net getName] 1
+    }
+    puts [format "top_eco_touch: %s split, %d of %d loads to %s at (%.2f, %.2f), %.1f um from it" \
+        $name [llength $far] [llength $loads] $twin_name [expr {$cx / $dbu}] [expr {$cy / $dbu}] \
+        [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]]
+    incr split
+}
+puts "top_eco_touch: $split buffers split"
+
 # hold buffers taken off shared trunks
 # The ECO stage's hold repair may buffer a net ahead of its fork, so that
 # every branch pays for one endpoint's hold. On run 7 two such buffers
