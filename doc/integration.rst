@@ -16,13 +16,12 @@ needs at the block's boundary.
 Where the figures come from
 ---------------------------
 
-The final sign-off run of both levels (``make signoff``) is still being
-built, and its figures will replace every figure on this page. Until then the
-figures come from the latest recorded runs below. Note that top run 5 was
-built on bank run 7, not on run 8c, so the top's and the bank's figures do
-not come from one pair of databases. The unit is not signed off. Top run 5
-still has 15 routing violations, 2 LVS shorts, 2 DRC markers and six bank
-port budget misses (output hold), each listed in ``signoff/pending``.
+Every figure on this page comes from sign-off run 3 (runs/signoff-03.rst):
+bank run 11 of one ``make signoff`` from an empty build folder at cb4e1e8,
+and top run 8b, that run's top with its touch-up stage run again at 79ac129.
+The top is built on the committed bank views, which are byte for byte the
+ones written from bank run 11, so the top's and the bank's figures come from
+one pair of databases.
 
 .. list-table::
    :header-rows: 1
@@ -31,28 +30,22 @@ port budget misses (output hold), each listed in ``signoff/pending``.
    * - run
      - what it is
      - record
-   * - bank run 8c
-     - the bank with the current port budgets after its touch-up stage, built
-       at f5bb4e4, SIGNOFF PASS. Bank runs 9 and 10 of ``make signoff``
-       (0691278 and bffbee2) repeat it exactly, and the committed views in
-       ``views/gsu_bank`` come from them
-     - runs/bank-route-02.rst, runs/signoff.csv, runs/signoff-01.rst,
-       runs/signoff-02.rst
-   * - top run 5
-     - built from d632d3d on bank run 7, ECO stage of fa10a01 (whole
-       sign-off run, SIGNOFF OPEN) and touch-up stage of 8ea85a1 (partial
-       sign-off run and our own checks)
-     - runs/top-route-06.rst, runs/top-route-07.rst, runs/signoff.csv
-   * - top run 6
-     - on bank run 8 with the clock plan, built at aeb7cfb, global routes of
-       7c4bdf7, routed in detail. Its ECO stage was cut off and its database
-       is lost
-     - runs/top-route-08.rst, runs/top-route-09.rst
-   * - top run 7
-     - built from an empty folder on the committed bank views at 58aaf7c,
-       touch-up stage of 49d682a; partial sign-off run and our own checks
-       only. The figures on this page have not yet been moved to it
-     - runs/signoff-02.rst
+   * - bank run 11
+     - the bank after its ECO and touch-up stages, whole and release
+       sign-off run, SIGNOFF PASS. It repeats bank runs 8c, 9 and 10
+       exactly
+     - runs/signoff-03.rst, runs/signoff.csv
+   * - top run 8b
+     - run 8's ECO database through the touch-up stage of 79ac129, whole
+       and release sign-off run, SIGNOFF PASS, the project's own checks (all
+       pass) and the hand-off views
+     - runs/signoff-03.rst
+
+Both levels read SIGNOFF PASS under ``--release`` and every project script
+passes, but the unit is not yet signed off as the requirements define it:
+run 8b is not the product of one ``make signoff`` from a clean checkout,
+and release 1.0 waits for that run. Its figures are expected to repeat
+there, not shown.
 
 Outline and notch
 -----------------
@@ -72,7 +65,7 @@ bounding box is then 2 x 2.05 + 5W + 3c + 11.99 um wide and 5H + 4c high.
    * - item
      - figure
    * - bounding box
-     - 807.5 by 423.4 um, 341,847 um2 (top run 5, runs/signoff.csv)
+     - 807.5 by 423.4 um, 341,847 um2 (top run 8b)
    * - elbow, the top's own logic
      - x from 0 to 167.1 um, y from 0 to 86.4 um
    * - south arm
@@ -218,19 +211,18 @@ their limits.
      - 1.0%
      - ``signoff/gsu_bank.limits.toml``
      - 0.37%
-     - bank run 8c, runs/bank-route-02.rst
+     - bank run 11
    * - top
      - 2.0%
      - ``signoff/gsu_top.limits.toml``
-     - VDD 1.81%, VSS 1.86% after the ECO stage (whole run), at most 1.86%
-       after the touch-up stage (partial run)
-     - top run 5, runs/top-route-06.rst, runs/top-route-07.rst
+     - VDD 1.81%, VSS 1.87% (13.1 mV)
+     - top run 8b
 
-Together the two levels read about 2.2% on these runs. The top's margin is
-small (0.14% on VSS). With two rail via stacks taken out of part of the
-elbow's corner, our own estimate read 2.70% on top run 5
-(runs/top-route-07.rst), so the stacks there must stay. The drop of top run 6
-was not measured.
+Together the two levels read about 2.2% on these runs. The top's margin
+is small. The touch-up stage cuts the rail via stacks to two cuts each, which
+did not move the drop (runs/signoff-02.rst); with two rail via stacks taken
+out of part of the elbow's corner, our own estimate read 2.70% on top run 5
+(runs/top-route-07.rst), so the stacks there must stay.
 
 Clocks
 ------
@@ -265,41 +257,35 @@ counts from that mean arrival (``at_mean_arrival``), not from the pin. For the
 chip the unit's ``clk`` pin is therefore a sink with an insertion delay equal
 to that mean. ``flow/scripts/views.tcl`` writes that mean at each corner into
 the clock pin's clock-tree-path arcs of the top's Liberty view (``make
-views``), so that the chip's tree builder can balance against it. No run
-record covers the top's views yet.
+views``), so that the chip's tree builder can balance against it. The views
+of top run 8b give:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 36
+   :widths: 40 20 20 20
 
-   * - figure
-     - value
-     - run
-   * - mean ``clk`` arrival at the top's registers, the plan's target, after
-       the tree (M7 estimate), slow corner
-     - 607.8 ps
-     - top run 6, runs/top-route-08.rst
-   * - routed, slow corner, means of the top's register groups (launch,
-       delay, front, control, collection, FIFO rows)
-     - 606 to 654 ps
-     - top run 5 (before the clock plan), runs/top-route-08.rst
-   * - routed, fast corner, three launch registers in the elbow's corner
-     - 376.8 to 380.2 ps
-     - top run 5, runs/top-route-07.rst
-   * - routed, fast corner, ``u_bank_h0`` registers before the ECO stage
-     - 441.2 ps (388.7 ps on run 5)
-     - top run 6, runs/top-route-09.rst
+   * - insertion delay in ``build/handoff/gsu_top``
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 581.6 ps
+     - 451.8 ps
+     - 378.6 ps
+   * - ``pclk``
+     - 98.5 ps
+     - 78.9 ps
+     - 67.6 ps
 
 The chip's tree must deliver the ``clk`` edge at each unit's pin ahead of the
 chip's own registers on the gradient and drain interfaces by this insertion
-delay, about 0.6 ns at the slow corner on these runs. The top closes its side
-of each port against the mean edge with a minimum delay of 0 ps. A chip
-register clocked early therefore costs hold on the gradient inputs and setup
-on the drain outputs, and one clocked late costs the reverse, all out of the
-chip's own share of the budgets under Port timing. The figure will move with
-the final run, so the chip should take it from that run's views. The
-``pclk`` insertion delay, the insertion delay at the typical corner and the
-transition at the ``clk`` pin are not yet measured.
+delay, about 0.58 ns at the slow corner. The top closes its side of each port
+against the mean edge with a minimum delay of 0 ps. A chip register clocked
+early therefore costs hold on the gradient inputs and setup on the drain
+outputs, and one clocked late costs the reverse, all out of the chip's own
+share of the budgets under Port timing. The figure moves with every build of
+the top, so the chip should take it from the views of the release it
+integrates. The transition at the ``clk`` pin was not measured.
 
 Resets
 ------
@@ -337,8 +323,8 @@ No port accepts a transfer while the logic behind it is in reset:
 reset does alone and together (Resets) and how resets meet other requests
 (Where requests meet). The testbench's ``resets`` run applies both resets,
 alone and together, for exactly 40 ns (doc/test_plan.rst), and it passed in
-the bench and gate-level checks of top run 5's whole sign-off run
-(runs/top-route-06.rst).
+the bench and gate-level checks of top run 8b's whole sign-off run
+(runs/signoff-03.rst).
 
 Scan and test mode
 ------------------
@@ -378,9 +364,9 @@ shares the top's ``clk`` flops among chains 0 to 7 nearest pair of flop and
 bank first, each chain taking at most a tenth more than an eighth of them,
 and no chain ends on a synchronizer's first stage.
 
-On top run 5 after its touch-up stage, ``tests/scan/run.sh top`` traced and
-shifted all 9 chains, and all 9 passed with 16,710 scan flops in 2,303 shift
-cycles (runs/top-route-07.rst). That is the longest chain (2,143 flops) plus
+On top run 8b, ``tests/scan/run.sh top`` traced and shifted all 9 chains, and
+all 9 passed with 16,710 scan flops in 2,303 shift cycles
+(runs/signoff-03.rst). That is the longest chain (2,143 flops) plus
 the script's margin of 160 cycles. The scan run holds both resets asserted
 and the other inputs at 0, and shifting does not depend on them. Shift timing
 met at both corners in sign-off and in flat timing on the same run.
@@ -449,15 +435,14 @@ The flow's own runs, which read the SDC without a sign-off mode, leave
 so that their paths get repaired. Only the sign-off modes set the budgets
 above.
 
-Top run 5 met these budgets in both modes at every corner. Its whole sign-off
-run after the ECO stage read a worst setup slack of +9.8 ps and hold of
-+3.9 ps over the whole unit (runs/top-route-06.rst), and the partial run after
-the touch-up stage read +9.6 ps and +4.8 ps (runs/top-route-07.rst). Slack at
-each port group was not recorded. Sign-off sees the banks through their
-Liberty views, so flat timing with both levels' netlists and SPEF
-(``tests/flat/run.sh``) covers the paths across the bank boundary. On the same
-run it met in every mode and corner, with func setup +15.7 ps at the slow
-corner and hold +4.8 ps at the fast corner (runs/top-route-07.rst).
+Top run 8b met these budgets in both modes at every corner in its sign-off
+run, with a worst setup slack of +35.1 ps and hold of +2.0 ps over the whole
+unit, both at the slow corner. Slack at each port group was not recorded.
+Sign-off sees the banks through their Liberty views, so flat timing with both
+levels' netlists and SPEF (``tests/flat/run.sh``) covers the paths across the
+bank boundary. On the same run it meets every mode and corner: func setup
++10.7 ps at the slow corner, hold +7.3 ps at the fast corner
+(runs/signoff-03.rst).
 
 Power at the sustained workload
 -------------------------------
@@ -475,23 +460,20 @@ accumulates per cycle) and drains each batch, 16,306 cycles in all
      - value
      - run
    * - one unit
-     - 290.6 mW
-     - top run 5 after its ECO stage, whole sign-off run,
-       runs/top-route-06.rst and runs/signoff.csv
+     - 291.1 mW
+     - top run 8b, sign-off (run 8 in runs/signoff.csv)
    * - of which the eight banks
      - 8 x 35.0 mW
-     - bank run 7, on which top run 5 was built, runs/bank-route-02.rst
+     - bank run 11, whose own sign-off power each copy counts with
    * - one bank
      - 35.0 mW
-     - bank run 8c, runs/bank-route-02.rst and runs/signoff.csv
+     - bank run 11, sign-off, runs/signoff.csv
    * - the sixteen register files of one bank, with 1.5 mW each added
      - 29.8 mW of 34.7 mW
      - bank run 4, runs/bank-route-01.rst, the last run with a breakdown
    * - four units
      - about 1.16 W
      - four times the unit's figure
-
-Top run 6 has no power figure.
 
 Estimates and open points
 -------------------------
@@ -503,24 +485,20 @@ These figures rest on estimates:
   file, in the bank and in flat timing, rests on that view.
 - Each register file is counted at 1.5 mW beyond its Liberty power
   (``signoff/gsu_bank.toml``). That is 24 mW a bank and 192 mW a unit, about
-  two thirds of the unit's 290.6 mW, and the drops of both levels rest on it.
+  two thirds of the unit's 291.1 mW, and the drops of both levels rest on it.
 - The top's sign-off timing, power and drop see the banks through their
   abstracts and their own runs' figures.
 
 These were not run or not checked:
 
-- the final sign-off run of both levels, and any figure of top run 6 after
-  its ECO repair (timing, drop, power, DRC and LVS)
-- the top's hand-off views. ``make views`` writes the top's LEF with
-  ``write_abstract_lef -bloat_occupied_layers``, and no run record covers
-  them yet, so how the abstract shows the notch has not been checked. The
-  chip must confirm that the notch is free in the LEF before it places the
-  weight memory there
 - the notch on the routed database, which ``make top-check`` does not read
-  (the router's obstructions keep wires out)
-- DRC beyond the deck's sample (697 of the die's 3,483 windows on top run 5)
+  (the router's obstructions keep wires out). The top's LEF of run 8b
+  (``make views``) obstructs every layer over the L only, from x = 0 to
+  167.13 um at full height and over the south arm up to y = 86.4 um, so the
+  notch is free in the abstract
+- DRC beyond the deck's sample (697 of the die's 3,483 windows on top run 8b;
+  ``signoff run --seed`` draws others)
 - dynamic drop and current density on the grid, since only the static drop
   was analysed
-- the ``pclk`` insertion delay, the insertion delay at the typical corner and
-  the transition at the ``clk`` pin
+- the transition at the ``clk`` pin
 - capture at speed and ATPG

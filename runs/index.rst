@@ -371,3 +371,27 @@ reaches global and detailed routing.
      - 0
      - 8 after the route, 20 after the ECO, 1 after the touch-up stage
      - not read
+   * - `signoff-03 <signoff-03.rst>`_, ``make signoff`` at cb4e1e8, bank run 11
+     - bank: GDS, whole release sign-off (PASS)
+     - +0.2 (bank, sign-off)
+     - 0
+     - +5.3 (bank, sign-off)
+     - 0 (bank)
+     - 0 (bank)
+     - 2,166 (bank)
+   * - `signoff-03 <signoff-03.rst>`_, top run 8, the same build as run 7 with the touch-up stage's clearance and the reset trunk's buffers taken off
+     - GDS, whole release sign-off (PASS); flat timing misses
+     - +20.7 (sign-off); -43.0 (flow's extraction); -3.8 (flat)
+     - 0 (sign-off)
+     - +2.4 (sign-off)
+     - 0
+     - 8 after the route, 20 after the ECO, 0 after the touch-up stage
+     - 4,457 (cells, sign-off)
+   * - `signoff-03 <signoff-03.rst>`_, top run 8b, run 8's ECO database with the FIFO's select net split (79ac129)
+     - GDS, whole release sign-off (PASS); flat timing met
+     - +35.1 (sign-off); -28.6 (flow's extraction); +10.7 (flat)
+     - 0 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - 0 after the touch-up stage
+     - 4,457 (cells, sign-off)

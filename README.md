@@ -11,7 +11,7 @@ L-shaped top (`gsu_top`).
 
 ![Routed top level](runs/gsu_top_final.png)
 
-The picture shows the routed top (run 7 after its touch-up stage): the
+The picture shows the routed top (run 8b): the
 eight banks in the two arms, the elbow with the top's logic at the lower
 left, and the notch (hatched) kept free for the MLP engine's weight
 memory. The routed bank is in [runs/gsu_bank_final.png](runs/gsu_bank_final.png)
@@ -23,65 +23,65 @@ and the top at global placement in [runs/gsu_top_place.png](runs/gsu_top_place.p
 | full drain | 4,096 cycles | 4,096 cycles | testbench `test=workload` |
 | input port to every bank's input register | at most 7 cycles, equal | 7 for all eight banks | `tests/latency` |
 | SRAM read to drain port | at most 6 cycles | 6 for all eight banks | `tests/latency` |
-| bank setup and hold, extracted, both corners, both modes | met | +0.2 ps, +5.3 ps | bank run 9, sign-off |
-| top setup and hold, extracted, both corners, both modes | met | +19.9 ps, +2.3 ps | top run 7 after its touch-up stage, partial sign-off |
-| flat timing across both levels, both modes, both corners | met, no untimed endpoint | setup -8.1 ps (12 endpoints, reset trunk to `u_bank_h3`), hold +7.3 ps, 0 untimed | top run 7 after its touch-up stage, `tests/flat/run.sh` |
-| port budgets in all eight contexts | met | 1 miss, `u_bank_h3` `rst_n` setup -27.8 ps | top run 7 after its touch-up stage, `tests/budgets/run.sh` |
-| bus plan against the routed database | matches | 0 mismatches, worst segment slack +369.8 ps | top run 7 after its touch-up stage, doc/bus_plan.rst |
-| bank die area (goal) | at most 12,000 um2 | 11,904 um2 | bank run 9, sign-off |
-| top die area (goal) | at most 356,000 um2 | 341,847 um2 | top run 5, sign-off (the outline has not changed since) |
-| bank starting utilization | 53% | 53.8% at floorplan, 56.0% routed | `tests/layout/figures.py bank`, bank run 10 |
-| cells per bank | about 21,000 (estimate) | 17,453 routed | `tests/layout/figures.py bank`, bank run 10 |
+| bank setup and hold, extracted, both corners, both modes | met | +0.2 ps, +5.3 ps | bank run 11, sign-off |
+| top setup and hold, extracted, both corners, both modes | met | +35.1 ps, +2.0 ps | top run 8b, sign-off |
+| flat timing across both levels, both modes, both corners | met, no untimed endpoint | setup +10.7 ps, hold +7.3 ps, 0 untimed (run 8: setup -3.8 ps) | top run 8b, `tests/flat/run.sh` |
+| port budgets in all eight contexts | met | 0 misses, worst margin +10.3 ps (`u_bank_h0`) | top run 8b, `tests/budgets/run.sh`, doc/budgets.rst |
+| bus plan against the routed database | matches | 0 mismatches, worst segment slack +370.9 ps | top run 8b, doc/bus_plan.rst |
+| bank die area (goal) | at most 12,000 um2 | 11,904 um2 | bank run 11, sign-off |
+| top die area (goal) | at most 356,000 um2 | 341,847 um2 | top run 8b, sign-off |
+| bank starting utilization | 53% | 53.8% at floorplan, 56.0% routed | `tests/layout/figures.py bank`, bank run 11 |
+| cells per bank | about 21,000 (estimate) | 17,453 routed | `tests/layout/figures.py bank`, bank run 11 |
 | bank outline | about 2:1 | 153.1 x 77.8 um (1.97) | runs/bank-place-01.rst |
 | channels between banks | at most 12 um | 8.64 um, west spine 11.99 um | flow/top/plan.py |
-| SLVT share | at most 28% of cells | 0.0% (bank), 0.47% (top) | bank run 10, top run 7, `tests/layout/figures.py` |
-| static IR drop | bank 1.0%, top 2.0% of the 3% | bank 0.37%; top 1.87% on the worst rail | bank run 9, sign-off; top run 7 after its touch-up stage, partial sign-off |
-| DRC, LVS, routing | clean | bank clean; top 1 routing violation (M6 spacing at `u_bank_v0`'s edge), no LVS short, drc not run (run 5: 2 markers of M6.AUX.3) | bank run 9; top run 7 after its touch-up stage, partial sign-off |
-| slew and capacitance | met | bank met; top met | bank run 9; top run 7 after its touch-up stage, partial sign-off |
-| scan shift through every chain | passes | bank 1 chain of 1,245 flops; top 9 of 9 chains | `tests/scan/run.sh`, bank run 10, top run 7 |
-| no control output unknown after reset | 0 unknown | 0 on RTL, 0 on the routed top | `tests/fourstate/run.sh`, top run 5 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93%, 85%; bank 97%, 95% | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 99.6% (top) | `signoff run --only coverage` |
+| SLVT share | at most 28% of cells | 0.0% (bank), 0.47% (top) | bank run 11, top run 8b, `tests/layout/figures.py` |
+| static IR drop | bank 1.0%, top 2.0% of the 3% | bank 0.37%; top 1.87% on the worst rail (VSS) | bank run 11, top run 8b, sign-off |
+| DRC, LVS, routing | clean | clean at both levels (the top's drc on the deck's 697 of 3,483 windows) | bank run 11, top run 8b, sign-off |
+| slew and capacitance | met | met at both levels | bank run 11, top run 8b, sign-off |
+| scan shift through every chain | passes | bank 1 chain of 1,245 flops; top 9 of 9 chains | `tests/scan/run.sh`, bank run 11, top run 8b |
+| no control output unknown after reset | 0 unknown | 0 on RTL, 0 on the routed top | `tests/fourstate/run.sh`, top run 8b |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93%, 85%; bank 97%, 95% | bank run 11, top run 8b, sign-off |
+| coverage | 90% of lines and branches | 99.6% (top), 100% (bank) | bank run 11, top run 8b, sign-off |
 
 ## Status
 
-The design is **not signed off**.
+Both levels read **SIGNOFF PASS** under `signoff run --release` (bank run
+11, top run 8b), and every project script passes on them. The design is
+**not yet signed off** as the requirements define it, since run 8b is not the
+product of one `make signoff` from a clean checkout (below), and release 1.0
+waits for that run.
 
 Closed: the specification, review table, reference and Murphi models, the
-frozen RTL (6c79c3c), the self-checking testbench, the latency and
-four-state checks, the constraints of both modes for both levels, and the
-bank. `make signoff` builds the bank from an empty folder in 70 to 90
-minutes and repeats its result exactly at the pinned thread counts (bank
-runs 9 and 10). Its whole and release `signoff run` read **SIGNOFF PASS**
-with 31 checks, and its abstract and Liberty views are committed in
-`views/gsu_bank`, where sign-off checks them against the rebuilt ones.
+frozen RTL (6c79c3c), the self-checking testbench, the constraints of both
+modes for both levels, and both levels. One `make signoff` from an empty
+build folder (sign-off run 3, runs/signoff-03.rst) built the bank (run 11)
+and the top (run 8) to GDS with their ECO and touch-up stages; `signoff run
+--release` read **SIGNOFF PASS** on `gsu_bank` (31 checks) and on `gsu_top`
+(31 checks, drc included), every bank budget is met in all eight contexts,
+and the bus plan, scan, four-state and latency checks pass. Flat timing
+missed by 3.8 ps on one FIFO path of run 8; the touch-up stage now splits
+that path's 58-load select net between two drivers, and run 8b, run 8's ECO
+database through that stage, meets it (+10.7 ps) and reads SIGNOFF PASS
+under `--release` as well. `signoff/pending` is empty.
 
-Open: the top. Run 7 (sign-off run 2) was built from an empty folder on
-the committed bank views, with its ECO and touch-up stages; the touch-up
-stage now cuts the rail stacks' vias to two cuts, which removed the
-elbow's M3 shorts. Its partial sign-off run meets timing in both modes at
-every corner, IR drop, slew and the grid, and has no LVS short, but
-leaves one M6 spacing at `u_bank_v0`'s east edge. Two hold buffers of its
-ECO stage on the reset's trunk cost flat timing 8.1 ps and `u_bank_h3`'s
-`rst_n` budget 27.8 ps. Drc, the benches on its netlist and the rest of
-the whole run were not run on it. Each open item stands in
-`signoff/pending` with its figure.
+Open: one `make signoff` at 79ac129 or later from an empty build folder
+(about 4 h 15 min), so that one run gives both results; run 8b was made by
+running the touch-up stage again on a copy of run 8's folder, and that make
+repeats it exactly is expected (runs 6, 7 and 8 repeated each other to the
+figure) but was not shown. Then release 1.0.
 
-Figures come from: bank runs 9 and 10 at 0691278 and bffbee2
-(runs/signoff-01.rst, runs/signoff-02.rst, runs/signoff.csv); top run 7
-at 58aaf7c with its touch-up stage of 49d682a (runs/signoff-02.rst); the
-top rows that name run 5 come from d632d3d with its stages of fa10a01
-and 8ea85a1 (runs/top-route-05.rst to top-route-08.rst). The history of
-the runs is in runs/index.rst.
+Figures come from: bank run 11 and top run 8 of `make signoff` at cb4e1e8,
+and top run 8b with the touch-up stage of 79ac129 (runs/signoff-03.rst,
+runs/signoff.csv). The history of the runs is in runs/index.rst.
 
 ## Exit criteria
 
 | criterion | figure | run | commit |
 | --- | --- | --- | --- |
-| flat timing with extracted parasitics closes across both levels in every mode at both corners | not met: setup -8.1 ps on 12 endpoints in func at the slow corner (two ECO hold buffers on the reset trunk); hold and shift met, no untimed endpoint. Run 5 met it (+15.7 ps, +4.8 ps) | top run 7 after its touch-up stage; top run 5 | 49d682a; ebec560 |
-| each bank meets its budgets in all eight contexts | not met: 1 miss, `u_bank_h3` `rst_n` setup -27.8 ps (the same reset trunk); every output and input hold budget met | top run 7 after its touch-up stage | 49d682a |
-| simulation shows the fixed latencies, equal for all banks, and the sustained throughput | met on RTL: 7 cycles to every bank, 6 from the SRAM read to the drain port, 8.0 accumulates per cycle; the testbench also passes on the bank's and top's gate-level netlists in sign-off | `tests/latency` and `test=workload` in CI; bank run 9 and top run 5 after its ECO stage in sign-off | bffbee2; 0691278, fa10a01 |
-| the bus plan matches the routed database | met: 0 mismatches, worst segment +369.8 ps | top run 7 after its touch-up stage | 49d682a |
+| flat timing with extracted parasitics closes across both levels in every mode at both corners | met: func setup +10.7 ps at the slow corner, hold +7.3 ps at the fast corner, shift met, no untimed endpoint (run 8: -3.8 ps on one FIFO path) | top run 8b, `tests/flat/run.sh` | 79ac129 |
+| each bank meets its budgets in all eight contexts | met: 0 misses in both modes at both corners, worst margin +10.3 ps (`u_bank_h0`); doc/budgets.rst | top run 8b, `tests/budgets/run.sh` | 79ac129 |
+| simulation shows the fixed latencies, equal for all banks, and the sustained throughput | met: 7 cycles to every bank, 6 from the SRAM read to the drain port, 8.0 accumulates per cycle on RTL; the testbench passes on the gate-level netlists of both levels in sign-off (gatesim) | `tests/latency` and `test=workload`; bank run 11 and top run 8b, sign-off | cb4e1e8, 79ac129 |
+| the bus plan matches the routed database | met: 0 mismatches, worst segment +370.9 ps; doc/bus_plan.rst | top run 8b, `tests/busplan/bus_plan.py` | 79ac129 |
 
 The testbench catches 28 of 30 mutants over all modules and 17 of 20 in
 control logic on the top, and 29 of 30 and 19 of 20 on the bank. The
@@ -130,5 +130,5 @@ Build results go to `build/`, which may be a link to a folder elsewhere.
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `views/` | the bank's committed hand-off views (abstract, Liberty at three corners), generated by `make bank-views-update` |
-| `doc/` | plan, interface, design review, test plan, models |
+| `doc/` | plan, interface, design review, test plan, models, integration notes, bank budgets and bus plan (the last two generated) |
 | `runs/` | run table, run records, layout pictures |
