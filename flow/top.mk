@@ -84,6 +84,10 @@ top-place: top-floorplan
 	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) vars
 
+# the legalized placement, which top-check and top-ir read
+top-legal: top-place
+	$(TOP_ORFS) $(TOP_RESULTS)/3_place.odb
+
 top-cts: top-place
 	$(TOP_ORFS) cts
 
@@ -97,7 +101,7 @@ top-final: top-touch
 # The legalized placement is held to the floorplan: top run 6's global
 # placement left 11 station registers in the notch, which legalization
 # moved out.
-top-check:
+top-check: top-legal
 	openroad -python -no_splash -exit -threads $(TOP_THREADS) \
 		$(TOP_HOME)/tests/checks/check_top_floorplan.py \
 		$(TOP_RESULTS)/3_place.odb $(TOP_OBJECTS)/vars.tcl
@@ -114,7 +118,7 @@ TOP_IR_DB ?= $(TOP_RESULTS)/3_place.odb
 TOP_IR_SOURCES ?= $(TOP_HOME)/signoff/gsu_top.sources.toml
 TOP_IR_BANK_MW ?= $(shell awk -F, '$$1 == "gsu_bank" && $$2 == "power_mw" {print $$3}' $(TOP_HOME)/runs/signoff.csv)
 
-top-ir:
+top-ir: top-legal
 	test -n "$(TOP_IR_BANK_MW)"
 	mkdir -p $(TOP_WORK)/ir/$(TOP_VARIANT)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOME)/flow/top/ir_estimate.tcl RUN_LOG_NAME_STEM=top_ir \

@@ -173,6 +173,49 @@ After the run
 signoff`` run from a clean checkout, and every project script passes on
 them: this run is release 1.0, at c405ae5.
 
+The README's commands on a fresh clone
+-------------------------------------
+
+CI (``.ci/run`` on a fresh clone with an empty ``HOME``) passed 16 of 16 on
+ed72dbe, the commit that first recorded this run, in 14 min. On a second
+fresh clone with an empty build folder and an empty ``HOME``, the README's
+commands that take minutes ran in its order, one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make cases``
+     - pass, 1 s
+   * - ``make model``
+     - first try failed: ``model: rumur not found``, since this machine had
+       no Rumur. With the distribution's package ``rumur`` (2025.02.02)
+       installed, both models pass (265,721 and 303,311 states) and every
+       counterexample variant fails as it should, 3 min
+   * - ``make mutant-proofs``
+     - pass, 2 min
+   * - ``make bank-place``
+     - pass, 3 min
+   * - ``make top-place``
+     - pass, 21 min
+   * - ``make top-ir``
+     - first try failed: ``3_place.odb does not exist``. The target read the
+       legalized placement but did not build it, and ``make top-place``
+       stops at global placement; ``make top-check`` had the same gap. Both
+       now build it first (target ``top-legal`` in flow/top.mk, which no
+       stage's digest reads). Second try with that change, on the same
+       clone: pass, 7 min, VDD 1.89% and VSS 1.87% on the placed top, under
+       its 2.0%
+
+``make views``, ``make bank-views-update`` and ``make pictures`` ran in the
+working checkout on this run's build folder (the checkout equal to the
+commit): the hand-off views of both levels were written to
+``build/handoff``, and the committed bank views and pictures came out byte
+for byte the same. ``make check`` is what CI runs, and ``make signoff`` is
+this run. ``make bank-final`` and ``make top-final`` are steps of it and
+were not run again alone.
+
 What stays weak
 ---------------
 

@@ -53,8 +53,9 @@ checks) and on `gsu_top` (31 checks, drc included), and every project script
 passed on the same databases: flat timing, budgets (0 misses in all eight
 contexts), bus plan, scan, four-state, latency, SLVT share, utilization and
 channel widths (`16 passed, 0 missed`). `signoff/pending` is empty. The tag
-`v1.0` marks the commit that records this run; its design, constraint and
-flow files are those of c405ae5.
+`v1.0` marks the commit that records this run. Since c405ae5 only
+documents, run records and the prerequisites of `make top-ir` and `make
+top-check` have changed, and no stage's digest reads those.
 
 Closed: the specification, review table, reference and Murphi models, the
 frozen RTL (6c79c3c), the self-checking testbench, the constraints of both
@@ -96,7 +97,7 @@ The project needs these tools on the machine: `signoff` (the sign-off
 command, which judges the design and is never changed here),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
 Yosys (with `read_slang` built in), OpenSTA, Verilator, Icarus Verilog,
-KLayout with its Python module, Python 3, rumur for the Murphi models, and
+KLayout with its Python module, Python 3, Rumur (the distribution's package `rumur`) for the Murphi models, and
 SymbiYosys with Yices for the mutant proofs.
 
 ## Use
