@@ -200,17 +200,20 @@ starts from, and ``R_n`` is the entry's stored value afterwards.
      - ``B_n``
      - ``R_n``
    * - at ``c_n - 1`` and another at ``c_n - 2``
-     - ``R_{n-2}``
-     - ``R_{n-2} + (P_{n-1} + P_n)``
+     - ``R(c_n - 2)``
+     - ``R(c_n - 2) + (P(c_n - 1) + P_n)``
    * - at ``c_n - 1`` only
-     - ``B_{n-1}``
-     - ``B_{n-1} + (P_{n-1} + P_n)``
+     - ``B(c_n - 1)``
+     - ``B(c_n - 1) + (P(c_n - 1) + P_n)``
    * - at ``c_n - 2``
-     - ``R_{n-2}``
-     - ``R_{n-2} + P_n``
+     - ``R(c_n - 2)``
+     - ``R(c_n - 2) + P_n``
    * - none in the last two cycles
      - value of ``E_n`` after every earlier update
      - ``B_n + P_n``
+
+``R(c)``, ``B(c)`` and ``P(c)`` are those of the update that was in the input
+register in cycle c.
 
 For example, four updates with products a, b, c and d to one entry holding V,
 in four consecutive cycles, give ``V+a``, ``V+(a+b)``, ``(V+a)+(b+c)`` and
@@ -243,32 +246,33 @@ an open batch it therefore stays high until the closing record or a clear, so
 the cycles at which records are accepted are those at which the engine presents
 them.
 
-The closing record is accepted at edge t. ``s_axis_tready`` is low after edge t,
-the scatter pipeline empties, and the drain starts. With ``m_axis_tready`` high,
-beat 0 is on ``m_axis`` after edge t+30 and one beat follows every cycle, so a
-drain takes 4,096 cycles. When ``m_axis_tready`` falls, the drain pauses
-without loss. Every drained word is left at zero. ``s_axis_tready`` rises again
-after the last beat has been taken and the last zero write is done, no later
-than 40 cycles after the last beat is taken. DRAINS counts the drain when its
-last beat is taken.
+The closing record is accepted at edge t. ``s_axis_tready`` is low after edge
+t, the scatter pipeline empties, and the drain starts. Beat 0 is on ``m_axis``
+after edge t+30, whatever ``m_axis_tready`` does, and with ``m_axis_tready``
+high one beat follows every cycle, so a drain takes 4,096 cycles. When
+``m_axis_tready`` falls, the drain pauses without loss. Every drained word is
+left at zero. ``s_axis_tready`` rises again after the last beat has been taken
+and the last zero write is done, no later than 40 cycles after the last beat is
+taken. DRAINS counts the drain when its last beat is taken.
 
 Clear
 ~~~~~
 
 Writing 1 to CTRL.clear discards the open batch and zeroes every entry. The core
-takes a clear at the first cycle where no drain runs and no closed batch waits
+can take a clear only in a cycle where no drain runs and no closed batch waits
 for one. A clear seen during a drain, or after the closing record was accepted,
 waits for the end of that drain, so a clear never cuts a drain short and the
 drained batch is complete.
 
 When the core takes the clear, ``s_axis_tready`` falls, the pipeline empties,
-and every word is written to zero in 2,048 cycles with nothing sent on
-``m_axis``. If a batch was open, the core then discards records, which it
-accepts and counts as dropped, up to and including the next record with
-``s_axis_tlast``. The engine must end an aborted batch with ``s_axis_tlast``.
-A clear taken while the core discards zeroes the tables again, and the
-discarding goes on up to that ``s_axis_tlast``.
-A core reset also ends this state. No drain follows a discarded batch.
+and every word is written to zero in ENTRIES/2 cycles (2,048 at 4,096 entries)
+with nothing sent on ``m_axis``. ``s_axis_tready`` rises ENTRIES/2 + 38 cycles
+after the take (2,086 at 4,096 entries). If a batch was open, the core then
+discards records, which it accepts and counts as dropped, up to and including
+the next record with ``s_axis_tlast``. The engine must end an aborted batch
+with ``s_axis_tlast``. A clear taken while the core discards zeroes the tables
+again, and the discarding goes on up to that ``s_axis_tlast``. A core reset
+also ends this state. No drain follows a discarded batch.
 
 Latencies
 ---------
@@ -286,10 +290,11 @@ all eight banks.
    * - bank SRAM read at edge t to the entry on ``m_axis_tdata``
      - after edge t+6, with an empty FIFO and ``m_axis_tready`` high
    * - closing record accepted at edge t to beat 0
-     - after edge t+30, with ``m_axis_tready`` high
+     - after edge t+30
    * - core reset released to ``s_axis_tready`` high
-     - 2,070 cycles (synchronizer, 2,048 zero writes, last write) plus the
-       configuration transfer
+     - ENTRIES/2 + 22 cycles (2,070 at 4,096 entries) when a valid shadow
+       exists, since it is sent during the zeroing. Otherwise
+       ``s_axis_tready`` rises when the core takes the next applied shadow.
 
 Registers
 ---------
@@ -343,9 +348,10 @@ write to a read-only register, completes with ``pslverr`` and has no effect.
      - RO
      - completed drains
 
-A write of a SCALE value outside 1 to 16, judged on the whole 32-bit word,
-completes with ``pslverr`` and leaves the register unchanged. A CTRL write that
-sets apply snapshots the enable bit of that same write.
+Bits that the table does not list are ignored on write and read as 0. CTRL and
+GROUP reset to 0. A write of a SCALE value outside 1 to 16, judged on the whole
+32-bit word, completes with ``pslverr`` and leaves the register unchanged. A
+CTRL write that sets apply snapshots the enable bit of that same write.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -379,7 +385,10 @@ sets apply snapshots the enable bit of that same write.
        records up to ``s_axis_tlast`` (batch_open is 0 meanwhile)
 
 STATUS bits 0, 4, 5 and 6 and the four counters are copied from the core
-through a handshake. A read shows a copy no older than 32 ``pclk`` cycles.
+through a handshake. A read shows a copy no older than 32 ``pclk`` cycles,
+except around a reset. While ``rst_n`` is low and for 8 ``pclk`` cycles after
+it rises, a read may show the copy from before the reset. For 8 ``pclk`` cycles
+after ``presetn`` rises, these bits and counters may read 0.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -392,19 +401,27 @@ the shadow. The core takes the shadow only between batches, that is with no
 batch open and no drain, clear or zeroing running.
 
 A second apply written while the configuration handshake is busy (STATUS bit 1)
-completes at once with ``pslverr`` and has no effect. A clear is pending from
-its write until the core's acknowledge is seen, and a clear written after that
-is a new request. A clear has its
-own request and acknowledge, so a pending apply never holds up a clear, and a
-clear written while another is pending completes without error and merges with
-it.
+completes with ``pslverr`` after one wait state and has no effect at all, so a
+clear or enable in the same write is not taken. A clear is pending from its
+write until the core's acknowledge is seen, and a clear written after that is a
+new request. A clear has its own request and acknowledge, so a pending apply
+never holds up a clear, and a clear written while another is pending completes
+without error and merges with it.
+
+A request written to CTRL reaches the core within 4 ``pclk`` and 8 ``clk``
+cycles of the write's access phase. The core takes it within 4 ``clk`` cycles
+of the first cycle in which it may, and STATUS bits 1 and 3 are clear within
+10 ``pclk`` and 10 ``clk`` cycles of the take. After a core reset
+STATUS.load_pending is set within 12 ``pclk`` cycles of the release.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins. Each is taken through a two-flop
 synchronizer, and every register behind it is reset synchronously, so both
-clocks must run while a reset is asserted.
+clocks must run while a reset is asserted. Each reset acts at the third rising
+edge of its own clock after the pin falls. A record, beat or APB access
+transferred at the first three edges is lost with the reset.
 
 .. list-table::
    :header-rows: 1
@@ -416,18 +433,19 @@ clocks must run while a reset is asserted.
    * - ``rst_n``
      - 4 ``pclk`` cycles
      - The core pipeline, banks, FIFO, counters and core configuration are
-       cleared. ``s_axis_tready`` and ``m_axis_tvalid`` stay low. After
-       release the banks are zeroed (2,048 cycles) and the core asks the
-       ``pclk`` side for its configuration again. STATUS.load_pending shows
-       the request, and the shadow is sent if one exists. An open batch, a
-       drain in progress and the discarding state are lost.
+       cleared, and ``s_axis_tready`` and ``m_axis_tvalid`` stay low from
+       the edge at which the reset acts. After release the banks are zeroed
+       in ENTRIES/2 cycles (2,048 at 4,096 entries) and the core asks the
+       ``pclk`` side for its configuration again, which STATUS.load_pending
+       shows. ``s_axis_tready`` rises as given under Latencies. An open
+       batch, a drain in progress and the discarding state are lost.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - The registers and pending requests are cleared, the shadow is marked
-       invalid (its contents are kept), and ``pready`` stays low. The core
-       keeps the configuration it holds and goes on scattering and draining.
-       A shadow whose request reached the core before the reset may still be
-       taken, and no other can be.
+       invalid (its contents are kept), and ``pready`` stays low from the edge
+       at which the reset acts. The core keeps the configuration it holds and
+       goes on scattering and draining. A shadow whose request reached the core
+       before the reset acts may still be taken, and no other can be.
    * - both
      - 4 ``pclk`` cycles
      - The core starts unconfigured, with ``s_axis_tready`` low, until
@@ -463,13 +481,14 @@ Where requests meet
    * - clear against a drain or a closed batch
      - the drain completes first, then the clear runs
    * - apply against an open batch
-     - the shadow waits until the batch closes and its drain ends
+     - the shadow waits until the batch closes and its drain ends, and is
+       taken before ``s_axis_tready`` rises again, so the next batch uses it
    * - apply against a record at the same edge, between batches
      - the record is accepted and opens a batch, and the shadow waits
    * - clear against a closing record at the same edge
      - the closing record is accepted, and the clear waits for the drain
    * - apply against ``rst_n``
-     - the pending shadow is sent after the zeroing
+     - the pending shadow is taken as the zeroing ends
    * - apply against ``presetn``
      - the shadow is marked invalid, and the core keeps its configuration or
        takes the shadow whose request it had already seen
