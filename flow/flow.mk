@@ -21,7 +21,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)' \
 	$(BANK_FLOW_ARGS)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-eco bank-touch bank-check bank-early bank-clean bank-hooks
+.PHONY: bank-synth bank-floorplan bank-place bank-legal bank-cts bank-route bank-final bank-eco bank-touch bank-check bank-early bank-clean bank-hooks
 
 # ORFS compares dates, and a fresh checkout has new ones. Each group of
 # stages keeps a digest of its inputs' contents and is removed when it
@@ -85,9 +85,14 @@ bank-eco: bank-route
 		'$(BANK_RESULTS)/5_route.odb' '$(BANK_RESULTS)/6_*'
 	$(MAKE) --no-print-directory $(BANK_ECO_DONE)
 
-bank-check: bank-place
+# The legalized placement, which bank-check reads: global placement still
+# leaves cells on the macros and in their halos.
+bank-legal: bank-place
+	$(BANK_ORFS) place
+
+bank-check: bank-legal
 	$(BANK_ORFS) vars
-	BANK_ODB=$(BANK_RESULTS)/3_3_place_gp.odb \
+	BANK_ODB=$(BANK_RESULTS)/3_place.odb \
 	BANK_VARS=$(BANK_WORK)/objects/asap7/gsu_bank/entries$(BANK_ENTRIES)/vars.tcl \
 	openroad -no_init -no_splash -exit -threads 4 $(BANK_HOME)/tests/checks/check_floorplan.tcl
 

@@ -85,10 +85,10 @@ built = "build/handoff/gsu_bank/*.lib"
 # the flow's settings, which the flow writes only when asked (vars).
 [[fault]]
 name = "feedthrough_pin_off_lane"
-build = "openroad -python -no_splash -exit tests/faults/shift_pin.py build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb 'ft_sc_out[100]' 1"
-command = "make --no-print-directory -C \"$FLOW_HOME\" DESIGN_CONFIG=$PWD/flow/bank/config.mk WORK_HOME=$PWD/build/bankflow vars && BANK_ODB=build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb BANK_VARS=build/bankflow/objects/asap7/gsu_bank/entries4096/vars.tcl openroad -no_init -no_splash -exit -threads 3 tests/checks/check_floorplan.tcl"
+build = "openroad -python -no_splash -exit tests/faults/shift_pin.py build/bankflow/results/asap7/gsu_bank/entries4096/3_place.odb 'ft_sc_out[100]' 1"
+command = "make --no-print-directory -C \"$FLOW_HOME\" DESIGN_CONFIG=$PWD/flow/bank/config.mk WORK_HOME=$PWD/build/bankflow vars && BANK_ODB=build/bankflow/results/asap7/gsu_bank/entries4096/3_place.odb BANK_VARS=build/bankflow/objects/asap7/gsu_bank/entries4096/vars.tcl openroad -no_init -no_splash -exit -threads 3 tests/checks/check_floorplan.tcl"
 says = "ft_sc_out[100] does not line up with ft_sc_in[14]"
-needs = ["build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb"]
+needs = ["build/bankflow/results/asap7/gsu_bank/entries4096/3_place.odb", "build/bankflow/results/asap7/gsu_bank/entries4096/2_floorplan.odb"]
 
 [[fault]]
 name = "macro_supply_open"
@@ -96,6 +96,27 @@ build = "openroad -python -no_splash -exit tests/faults/open_macro_supply.py bui
 command = "PLACED_ODB=build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb openroad -no_init -no_splash -exit tests/checks/check_placed.tcl"
 says = "/VDD is on no net"
 needs = ["build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb"]
+
+[[fault]]
+name = "placed_scan_link_cut"
+build = "openroad -python -no_splash -exit tests/faults/cut_scan_link.py build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb"
+command = "PLACED_ODB=build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb openroad -no_init -no_splash -exit tests/checks/check_placed.tcl"
+says = "scan chain is cut"
+needs = ["build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb"]
+
+[[fault]]
+name = "placed_scan_flop_bypassed"
+build = "openroad -python -no_splash -exit tests/faults/bypass_scan_flop.py build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb"
+command = "PLACED_ODB=build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb openroad -no_init -no_splash -exit tests/checks/check_placed.tcl"
+says = "is left out of the scan chain"
+needs = ["build/bankflow/results/asap7/gsu_bank/entries4096/3_3_place_gp.odb"]
+
+[[fault]]
+name = "cell_in_macro_halo"
+build = "openroad -python -no_splash -exit tests/faults/cell_in_halo.py build/bankflow/results/asap7/gsu_bank/entries4096/3_place.odb"
+command = "make --no-print-directory -C \"$FLOW_HOME\" DESIGN_CONFIG=$PWD/flow/bank/config.mk WORK_HOME=$PWD/build/bankflow vars && BANK_ODB=build/bankflow/results/asap7/gsu_bank/entries4096/3_place.odb BANK_VARS=build/bankflow/objects/asap7/gsu_bank/entries4096/vars.tcl openroad -no_init -no_splash -exit -threads 3 tests/checks/check_floorplan.tcl"
+says = "is inside the halo of"
+needs = ["build/bankflow/results/asap7/gsu_bank/entries4096/3_place.odb", "build/bankflow/results/asap7/gsu_bank/entries4096/2_floorplan.odb"]
 
 [[fault]]
 name = "scan_link_cut"

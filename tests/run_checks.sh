@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks run on every landing: unit tests, sign-off groups on the sources, the
-# bank flow through global placement with its floorplan checks, and the early
+# bank flow through legalized placement with its floorplan checks, and the early
 # constraint checks of both levels.
 set -uo pipefail
 

@@ -16,13 +16,13 @@ proc check {} {
 
     # flow settings
     uplevel #0 [list source $::env(BANK_VARS)]
-    foreach name {BANK_UTILIZATION BANK_BAND_MIN MAX_ROUTING_LAYER} {
+    foreach name {BANK_UTILIZATION BANK_BAND_MIN MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
         if {![info exists ::env($name)]} {
             error "$name is missing from $::env(BANK_VARS)"
         }
     }
-    if {abs($::env(BANK_UTILIZATION) - 53.0) > 2.0} {
-        fail "flow utilization is $::env(BANK_UTILIZATION)%, not 53% within 2 points"
+    if {abs($::env(BANK_UTILIZATION) - 53.0) > 1.0} {
+        fail "flow utilization is $::env(BANK_UTILIZATION)%, not 53% within 1 point"
     }
     if {$::env(BANK_BAND_MIN) < 10.0} {
         fail "flow allows a central band of $::env(BANK_BAND_MIN) um, under 10 um"
@@ -49,26 +49,42 @@ proc check {} {
         fail [format "aspect ratio %.3f outside 1.8 to 2.2" $aspect]
     }
 
-    # utilization of macros and logic, taps left out
-    set used 0.0
+    # macros
     set macros {}
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
-            continue
-        }
-        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-        if {[$master isBlock]} {
+        if {[[$inst getMaster] isBlock]} {
             if {![regexp {\[(\d+)} [$inst getName] -> number]} {
                 error "no macro number in [$inst getName]"
             }
             lappend macros [list $number $inst]
         }
     }
-    set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-    puts [format "utilization %.2f%%" $utilization]
-    if {abs($utilization - 53.0) > 2.0} {
-        fail [format "utilization %.2f%%, not 53%% within 2 points" $utilization]
+
+    # starting utilization
+    # The target is the floorplan's, so it is measured on 2_floorplan.odb
+    # beside the checked database, before placement adds its port and repair
+    # buffers. Taps, end caps, fill and decap cells are left out.
+    set floorplan_path [file join [file dirname $::env(BANK_ODB)] 2_floorplan.odb]
+    if {![file readable $floorplan_path]} {
+        error "no $floorplan_path beside $::env(BANK_ODB)"
+    }
+    set floorplan_db [odb::dbDatabase_create]
+    odb::read_db $floorplan_db $floorplan_path
+    set floorplan_block [[$floorplan_db getChip] getBlock]
+    set floorplan_core [$floorplan_block getCoreArea]
+    set used 0.0
+    foreach inst [$floorplan_block getInsts] {
+        set master [$inst getMaster]
+        if {[string match ENDCAP* [$master getType]]
+                || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+            continue
+        }
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set utilization [expr {100.0 * $used / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
+    puts [format "starting utilization %.2f%%" $utilization]
+    if {abs($utilization - 53.0) > 1.0} {
+        fail [format "starting utilization %.2f%%, not 53%% within 1 point" $utilization]
     }
 
     # macro rows and orientation
@@ -123,6 +139,41 @@ proc check {} {
             fail [format "central band %.2f um, under 10 um" $band]
         }
     }
+
+    # Macro halos
+    # Taps and endcaps are held to the halo as well, because tapcell cuts the
+    # rows by the same halo.
+    set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+    set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+    set halos {}
+    foreach entry $macros {
+        set macro [lindex $entry 1]
+        set box [$macro getBBox]
+        lappend halos [list [$macro getName] $box [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+            [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    }
+    set in_halo 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach halo $halos {
+            lassign $halo macro macro_box x0 y0 x1 y1
+            if {[$box xMin] >= $x1 || [$box xMax] <= $x0 || [$box yMin] >= $y1 || [$box yMax] <= $y0} {
+                continue
+            }
+            if {[$box xMin] < [$macro_box xMax] && [$box xMax] > [$macro_box xMin]
+                && [$box yMin] < [$macro_box yMax] && [$box yMax] > [$macro_box yMin]} {
+                fail "[$inst getName] overlaps $macro"
+            } else {
+                fail "[$inst getName] is inside the halo of $macro"
+            }
+            incr in_halo
+            break
+        }
+    }
+    puts [format "%d cells on macros or in their halos of %.2f x %.2f um" $in_halo $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 
     # pins
     set east_ports {ft_sc_out ft_dr_in}

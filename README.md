@@ -104,15 +104,15 @@ SymbiYosys with Yices for the mutant proofs.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command that CI runs: unit tests, generated cases, latency test, the budget check's self-test, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on the bank, the bank flow through global placement with its floorplan and placed-design checks, and `signoff run --early` on both levels |
+| `make check` | the test command that CI runs: unit tests, generated cases, latency test, the budget check's self-test, `signoff run --only lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on the bank, the bank flow through legalized placement with its placed-design checks (macros, supplies, the scan chain through every flop) and floorplan checks (outline, starting utilization within 1 point, macro rows and halos, pins), and `signoff run --early` on both levels |
 | `make signoff` | both levels from the sources to GDS (the top's flow up to its detailed route beside the bank's), `signoff run` on the bank beside the top's flow and on the top beside the project's own checks (`tests/signoff.sh`); 6 to 8 hours, outside CI. `SIGNOFF_REUSE=1` keeps the stages that `build/` holds whose inputs' contents are unchanged; `SIGNOFF_RELEASE=1` runs `signoff run --release`, under which an open item fails |
-| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF and SDC |
+| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at slow, fast and typical, netlist, SPEF, and an SDC for each sign-off mode and corner that reads without the sign-off command (doc/integration.rst, Port timing) |
 | `make bank-views-update` | copies the bank's abstract and Liberty views, built from the routed bank, into `views/gsu_bank`, which the top reads |
 | `make pictures` | the layout pictures of both routed levels in `runs/` |
 | `make bank-final`, `make top-final` | one level to GDS with its ECO and touch-up stages (`bank-cts`, `bank-route`, `bank-eco`, `top-cts`, `top-route`, `top-eco` stop earlier) |
 | `make model` | both Murphi models and the counterexample variants (outside CI, about 4 minutes) |
 | `make mutant-proofs` | the proofs and lockstep runs for the bank's two surviving mutants in `tests/mutants` (outside CI, about 4.5 minutes) |
-| `make bank-place` | bank synthesis, floorplan and global placement (`BANK_ENTRIES=2048` or `8192` for the other sizes) |
+| `make bank-place` | bank synthesis, floorplan and global placement (`BANK_ENTRIES=2048` or `8192` for the other sizes); `make bank-legal` goes on to the legalized placement |
 | `make top-place` | top synthesis on the committed bank views, L floorplan and global placement |
 | `make top-ir` | IR drop estimate of the placed top's grid, from the sign-off sources and the bank's sign-off power (fails above 2%) |
 | `make cases` | regenerates `tests/cases` from the reference model and compares |
