@@ -162,6 +162,14 @@ release = true
 needs = ["build/topflow/results/asap7/gsu_top/entries4096/6_final.v", "build/bankflow/results/asap7/gsu_bank/entries4096/6_final.v"]
 
 [[fault]]
+name = "tlast_port_floating"
+build = "python3 tests/faults/float_output.py build/topflow/results/asap7/gsu_top/entries4096/6_final.v m_axis_tlast"
+command = "bash tests/fourstate/run.sh --gate"
+says = "m_axis_tlast: unknown at the end"
+release = true
+needs = ["build/topflow/results/asap7/gsu_top/entries4096/6_final.v", "build/bankflow/results/asap7/gsu_bank/entries4096/6_final.v"]
+
+[[fault]]
 name = "bank_h3_moved_east"
 build = "openroad -python -no_splash -exit tests/layout/moved_bank.py build/topflow/results/asap7/gsu_top/entries4096/6_final.odb build/topflow/results/asap7/gsu_top/entries4096/6_final.odb u_bank_h3 6"
 command = "openroad -python -no_splash -exit tests/layout/figures.py top"

@@ -65,6 +65,7 @@ signoff_top=$!
 # own checks
 step latency bash tests/latency/run.sh
 step fourstate bash tests/fourstate/run.sh
+step fourstate-gate bash tests/fourstate/run.sh --gate
 step scan-bank bash tests/scan/run.sh bank
 step scan-top bash tests/scan/run.sh top
 step flat bash tests/flat/run.sh
