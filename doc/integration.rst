@@ -307,22 +307,20 @@ its hold check, so either reset needs no timing relation to the clocks.
    * - ``rst_n``
      - core
      - 4 ``pclk`` cycles (40 ns, 34 ``clk`` cycles)
-     - the banks are zeroed, and ``s_axis_tready`` rises 2,070 cycles
-       later plus the configuration transfer
+     - the banks are zeroed, and ``s_axis_tready`` rises as the interface
+       specification gives under Latencies
    * - ``presetn``
      - APB
      - 4 ``pclk`` cycles
      - an access presented at once is held with ``pready`` low until the
        synchronized reset releases, and the core keeps its configuration
 
-No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` and ``m_axis_tvalid`` stay low under ``rst_n``, and
-``pready`` under ``presetn``. The interface specification gives what each
-reset does alone and together (Resets) and how resets meet other requests
-(Where requests meet). The testbench's ``resets`` run applies both resets,
-alone and together, for exactly 40 ns (doc/test_plan.rst), and it passed in
-the bench and gate-level checks of top run 9's whole sign-off run
-(runs/signoff-04.rst).
+The interface specification gives the edge at which each reset acts, the
+transfers it loses, what each reset does alone and together (Resets) and how
+resets meet other requests (Where requests meet). The testbench's ``resets``
+run applies both resets, alone and together, for exactly 40 ns
+(doc/test_plan.rst), and it passed in the bench and gate-level checks of top
+run 9's whole sign-off run (runs/signoff-04.rst).
 
 Scan and test mode
 ------------------
@@ -432,6 +430,44 @@ The flow's own runs, which read the SDC without a sign-off mode, leave
 ``scan_en`` free and give the scan ports a 7 ns window on the 1,176 ps clock
 so that their paths get repaired. Only the sign-off modes set the budgets
 above.
+
+The committed SDCs take the mode from the environment variable
+``SIGNOFF_MODE`` and measure the mean arrival with ``at_mean_arrival``, a
+procedure of the sign-off command's Tcl helper (``/opt/signoff/sdc.tcl``)
+that only OpenSTA can run. They are therefore not handed over. ``make
+views`` hands over instead the constraints as OpenSTA read them in each
+sign-off mode at each sign-off corner, written out with ``write_sdc``. Each
+budget then counts from the clock pin of one register, the one nearest the
+mean arrival at that corner (``set_input_delay -reference_pin``), so the slow
+and fast files can name different registers. The files read without the
+helper and without the variable, and ``make views`` fails unless each one,
+read alone on the routed database, gives the same worst setup and hold
+slack as the committed SDC in its mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - file
+     - mode
+     - what it sets
+   * - ``gsu_top/gsu_top_func_slow.sdc``, ``gsu_top_func_fast.sdc``
+     - func
+     - ``clk`` at 1,176 ps, ``scan_en`` held at 0, the budgets above
+   * - ``gsu_top/gsu_top_shift_slow.sdc``, ``gsu_top_shift_fast.sdc``
+     - shift
+     - ``clk`` at 10 ns, ``scan_en`` held at 1, 3.0 ns on every core port
+   * - ``gsu_bank/gsu_bank_func_slow.sdc``, ``gsu_bank_func_fast.sdc``
+     - func
+     - the bank's port budgets (doc/budgets.rst), ``scan_en`` held at 0
+   * - ``gsu_bank/gsu_bank_shift_slow.sdc``, ``gsu_bank_shift_fast.sdc``
+     - shift
+     - ``clk`` at 10 ns with the func budgets, 4.0 ns to ``scan_out``,
+       ``scan_en`` held at 1
+
+The folders are under ``build/handoff``. The reasons for each exception
+stand as comments in ``constraints/gsu_top.sdc`` and
+``constraints/gsu_bank.sdc``, which ``write_sdc`` does not carry over.
 
 Top run 9 met these budgets in both modes at every corner in its sign-off
 run, with a worst setup slack of +35.1 ps and hold of +2.0 ps over the whole
