@@ -215,6 +215,12 @@ exits with 0 on a pass, 1 on a miss and 2 when it cannot run.
        resets
      - the RTL as it was: ``m_axis_tlast`` stayed unknown until the first
        drain, and now has a reset
+   * - ``tests/fourstate/run.sh --gate``
+     - the same on the final top netlist with the banks' final netlists,
+       for 300 ``pclk`` cycles, so that a load or port left floating by an
+       ECO or touch-up edit shows
+     - a top netlist with ``m_axis_tlast`` cut from its driver
+       (``tests/faults/float_output.py``)
    * - ``tests/scan/run.sh bank|top``
      - traces every chain through the netlist (breaks, stray flops, scan
        enable, clocks, bank order, no chain ending on a synchronizer's first
