@@ -16,10 +16,10 @@ needs at the block's boundary.
 Where the figures come from
 ---------------------------
 
-Every figure on this page comes from sign-off run 4 (runs/signoff-04.rst),
-release 1.0: bank run 12 and top run 9 of one ``make signoff`` from an empty
-build folder at c405ae5. The top is built on the committed bank views, which
-are byte for byte the ones written from bank run 12, so the top's and the
+Every figure on this page comes from sign-off run 5 (runs/signoff-05.rst),
+release 1.1: bank run 13 and top run 10 of one ``make signoff`` from an empty
+build folder at e4f54aa. The top is built on the committed bank views, which
+are byte for byte the ones written from bank run 13, so the top's and the
 bank's figures come from one pair of databases.
 
 .. list-table::
@@ -29,17 +29,16 @@ bank's figures come from one pair of databases.
    * - run
      - what it is
      - record
-   * - bank run 12
+   * - bank run 13
      - the bank after its ECO and touch-up stages, whole and release
-       sign-off run, SIGNOFF PASS. It repeats bank runs 8c, 9, 10 and 11
-       exactly
-     - runs/signoff-04.rst; runs/signoff.csv holds bank run 11, the same figures
-   * - top run 9
+       sign-off run, SIGNOFF PASS. It repeats bank runs 8c to 12 exactly
+     - runs/signoff-05.rst; runs/signoff.csv holds bank run 11, the same figures
+   * - top run 10
      - the top after its ECO and touch-up stages, whole and release
        sign-off run, SIGNOFF PASS, the project's own checks (all pass) and
-       the hand-off views. It repeats top run 8b (runs/signoff-03.rst)
+       the hand-off views. It repeats top run 9 (runs/signoff-04.rst)
        exactly
-     - runs/signoff-04.rst, runs/signoff.csv
+     - runs/signoff-05.rst; runs/signoff.csv holds top run 9, the same figures
 
 Both levels read SIGNOFF PASS under ``--release``, every project script
 passes, and ``signoff/pending`` is empty: the unit is signed off as the
@@ -63,7 +62,7 @@ bounding box is then 2 x 2.05 + 5W + 3c + 11.99 um wide and 5H + 4c high.
    * - item
      - figure
    * - bounding box
-     - 807.5 by 423.4 um, 341,847 um2 (top run 9)
+     - 807.5 by 423.4 um, 341,847 um2 (top run 10)
    * - elbow, the top's own logic
      - x from 0 to 167.1 um, y from 0 to 86.4 um
    * - south arm
@@ -209,12 +208,12 @@ their limits.
      - 1.0%
      - ``signoff/gsu_bank.limits.toml``
      - 0.37%
-     - bank run 12
+     - bank run 13
    * - top
      - 2.0%
      - ``signoff/gsu_top.limits.toml``
      - VDD 1.81%, VSS 1.87% (13.1 mV)
-     - top run 9
+     - top run 10
 
 Together the two levels read about 2.2% on these runs. The top's margin
 is small. The touch-up stage cuts the rail via stacks to two cuts each, which
@@ -256,7 +255,7 @@ chip the unit's ``clk`` pin is therefore a sink with an insertion delay equal
 to that mean. ``flow/scripts/views.tcl`` writes that mean at each corner into
 the clock pin's clock-tree-path arcs of the top's Liberty view (``make
 views``), so that the chip's tree builder can balance against it. The views
-of top run 9 give:
+of top run 10 give:
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +319,7 @@ transfers it loses, what each reset does alone and together (Resets) and how
 resets meet other requests (Where requests meet). The testbench's ``resets``
 run applies both resets, alone and together, for exactly 40 ns
 (doc/test_plan.rst), and it passed in the bench and gate-level checks of top
-run 9's whole sign-off run (runs/signoff-04.rst).
+run 10's whole sign-off run (runs/signoff-05.rst).
 
 Scan and test mode
 ------------------
@@ -360,9 +359,9 @@ shares the top's ``clk`` flops among chains 0 to 7 nearest pair of flop and
 bank first, each chain taking at most a tenth more than an eighth of them,
 and no chain ends on a synchronizer's first stage.
 
-On top run 9, ``tests/scan/run.sh top`` traced and shifted all 9 chains, and
+On top run 10, ``tests/scan/run.sh top`` traced and shifted all 9 chains, and
 all 9 passed with 16,710 scan flops in 2,303 shift cycles
-(runs/signoff-04.rst). That is the longest chain (2,143 flops) plus
+(runs/signoff-05.rst). That is the longest chain (2,143 flops) plus
 the script's margin of 160 cycles. The scan run holds both resets asserted
 and the other inputs at 0, and shifting does not depend on them. Shift timing
 met at both corners in sign-off and in flat timing on the same run.
@@ -469,14 +468,14 @@ The folders are under ``build/handoff``. The reasons for each exception
 stand as comments in ``constraints/gsu_top.sdc`` and
 ``constraints/gsu_bank.sdc``, which ``write_sdc`` does not carry over.
 
-Top run 9 met these budgets in both modes at every corner in its sign-off
+Top run 10 met these budgets in both modes at every corner in its sign-off
 run, with a worst setup slack of +35.1 ps and hold of +2.0 ps over the whole
 unit, both at the slow corner. Slack at each port group was not recorded.
 Sign-off sees the banks through their Liberty views, so flat timing with both
 levels' netlists and SPEF (``tests/flat/run.sh``) covers the paths across the
 bank boundary. On the same run it meets every mode and corner: func setup
 +10.7 ps at the slow corner, hold +7.3 ps at the fast corner
-(runs/signoff-04.rst).
+(runs/signoff-05.rst).
 
 Power at the sustained workload
 -------------------------------
@@ -495,13 +494,13 @@ accumulates per cycle) and drains each batch, 16,306 cycles in all
      - run
    * - one unit
      - 291.1 mW
-     - top run 9, sign-off, runs/signoff.csv
+     - top run 10, sign-off, runs/signoff.csv
    * - of which the eight banks
      - 8 x 35.0 mW
-     - bank run 12, whose own sign-off power each copy counts with
+     - bank run 13, whose own sign-off power each copy counts with
    * - one bank
      - 35.0 mW
-     - bank run 12, sign-off (runs/signoff.csv holds bank run 11, the same figure)
+     - bank run 13, sign-off (runs/signoff.csv holds bank run 11, the same figure)
    * - the sixteen register files of one bank, with 1.5 mW each added
      - 29.8 mW of 34.7 mW
      - bank run 4, runs/bank-route-01.rst, the last run with a breakdown
@@ -526,11 +525,11 @@ These figures rest on estimates:
 These were not run or not checked:
 
 - the notch on the routed database, which ``make top-check`` does not read
-  (the router's obstructions keep wires out). The top's LEF of run 9
+  (the router's obstructions keep wires out). The top's LEF of run 10
   (``make views``) obstructs every layer over the L only, from x = 0 to
   167.13 um at full height and over the south arm up to y = 86.4 um, so the
   notch is free in the abstract
-- DRC beyond the deck's sample (697 of the die's 3,483 windows on top run 9;
+- DRC beyond the deck's sample (697 of the die's 3,483 windows on top run 10;
   ``signoff run --seed`` draws others)
 - dynamic drop and current density on the grid, since only the static drop
   was analysed

@@ -411,3 +411,19 @@ reaches global and detailed routing.
      - 0
      - 8 after the route, 20 after the ECO, 0 after the touch-up stage
      - 4,457 (cells, sign-off)
+   * - `signoff-05 <signoff-05.rst>`_, ``make signoff`` at e4f54aa, bank run 13 (release 1.1)
+     - bank: GDS, whole release sign-off (PASS)
+     - +0.2 (bank, sign-off)
+     - 0
+     - +5.3 (bank, sign-off)
+     - 0 (bank)
+     - 0 (bank)
+     - 2,166 (bank)
+   * - `signoff-05 <signoff-05.rst>`_, top run 10, the same make run (release 1.1)
+     - GDS, whole release sign-off (PASS); every own check passes, four-state at gate level included
+     - +35.1 (sign-off); -28.6 (flow's extraction); +10.7 (flat)
+     - 0 (sign-off)
+     - +2.0 (sign-off)
+     - 0
+     - 8 after the route, 20 after the ECO, 0 after the touch-up stage
+     - 4,457 (cells, sign-off)
