@@ -226,10 +226,11 @@ them: this run is release 1.1, at e4f54aa.
 CI
 --
 
-``.ci/run`` on a fresh clone of e4f54aa with an empty ``HOME``, beside the
-first part of this run at the lowest priority: 16 passed, 0 failed, among
-them the bank's legalized placement with the scan-chain, halo and
-utilization checks. @CI@
+``.ci/run`` on a fresh clone with an empty ``HOME`` passed 16 of 16, among
+them the bank's legalized placement with its scan-chain, halo and
+utilization checks: on e4f54aa, beside the first part of this run at the
+lowest priority, and on b3e83f6, the commit that first recorded this run,
+alone in 13 min.
 
 What stays weak
 ---------------
