@@ -86,9 +86,10 @@ covers it. Runs named ``test=NAME`` are runs of the top-level testbench
        comes only between batches, so the CTRL.clear that would end the batch
        can never be written and the bus hangs until a reset.
      - high
-     - A second apply completes at once with ``pslverr`` and no effect, and
-       STATUS shows the pending one. A clear has its own handshake, so a
-       pending apply never holds it up.
+     - A second apply completes with ``pslverr`` after one wait state,
+       without waiting for the acknowledge, and has no effect, and STATUS
+       shows the pending one. A clear has its own handshake, so a pending
+       apply never holds it up.
      - ``test=apb_reset``, and the crossing model
    * - DR-9
      - After a clear in an open batch the input opens again, the engine sends
